@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary
+operation, limits and mode changes, and budgets. A second pass on the plan and the requirements
+added rows S1 to S4. Each row is a fault shown by a failing case, with its fix and the test or
+run that covers it. The specification in this folder carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Clock gates held the synchronous reset away from gated flops. At power-up in IDLE every
+       enable was low, so ``upd_ready`` and ``front_valid`` stayed unknown and stale valid bits
+       wrote garbage in the first round. A frontier beat waiting on ``front_ready`` froze the
+       same way.
+     - high
+     - Each gate enable is the unit's work enable OR the internal core reset OR the unit holding
+       data. The minimum ``rst_n`` length covers the reset pipeline and the gate latch.
+     - Four-state simulation after reset (``make xcheck``), gate-level runs from random starts
+       (signoff gatesim), bench runs ``reset_core`` and ``reset_both``.
+   * - R2
+     - Stored 5, update 10 misses and reads, the compare finds 10 not lower, update 7 hits in
+       the same or next cycle. Rewriting wrote 7 over 5 and set the frontier bit, retiring lost
+       a 3 that arrived in the compare cycle.
+     - high
+     - Entries keep ``stored`` and ``best`` and a dirty flag. Dirty is set only when ``best``
+       is below ``stored``, and only a dirty write slot writes and sets the bitmap bit.
+     - Bank Murphi model (``make model``), bench run ``pending`` (stored 5 then 10 then 7,
+       stored 8 then 10 then 7, each relative cycle).
+   * - R3
+     - Four live entries and a miss at B1 with more updates for the bank in X1 to M2. Holding B1
+       alone overwrote them, and holding them all needed a path from B1 to the arbiters.
+     - high
+     - Every event owns the write slot two cycles later and a bank takes one event a cycle, so
+       at most three entries are live. Four never fill and the bank never stalls.
+     - Bank Murphi model invariant, and the RTL assertion that a miss finds a free entry in
+       every bench run.
+   * - R4
+     - A 128 um core has a 43 um middle third, and four macros of 8.36 um with 15 um pin
+       channels need 63 to 93 um.
+     - medium
+     - Each SRAM row is two facing pairs (MY, a shared channel of 20 to 30 um, R0), centred.
+     - Floorplan script and the CI floorplan check (orientation, channels, keep-outs), and the
+       congestion map of the first placement.
+   * - R5
+     - The INIT write reaches the core at the edge that samples ``round_start_valid``. RELAX
+       never opens, or INIT is acknowledged and never done.
+     - medium
+     - ``round_start_ready`` is low while an INIT is pending. INIT outside IDLE is ignored and
+       flagged.
+     - Round Murphi model, bench run ``init``.
+   * - R6
+     - The core raised its acknowledge level and ``rst_n`` cleared it 1 ns later. The host got
+       ``reg_ack`` with reset data, or the write was done twice.
+     - medium
+     - The core side's acknowledge level and read data clear on the falling request, not on
+       ``rst_n``. A write acknowledged just before a core reset is overwritten by the defaults.
+     - Bench run ``reset_reg`` (``rst_n`` asserted in each cycle of a register transfer).
+   * - R7
+     - A core reset in FLUSH or DRAIN with ``round_end_valid`` held, or in RELAX with lanes
+       backlogged. The tile waited in IDLE for a start and the router for a ready.
+     - medium
+     - In IDLE the tile accepts and drops updates (DROPPED_COUNT) and answers
+       ``round_end_valid`` at once with a CHANGED_COUNT of zero, flagged in STATUS.
+     - Bench run ``reset_core`` (reset in RELAX, FLUSH and DRAIN), round Murphi model.
+   * - S1
+     - Tile B ends its round while tile A still drains. An update that A's edge fetcher derives
+       from the frontier reaches B in IDLE and is dropped, and A has already cleared the bit.
+       If B is still in DRAIN its ``upd_ready`` is low, and the router and the fetchers fill up.
+     - high
+     - The interface requires the edge fetcher to store the frontier (up to 2,048 entries a
+       tile) and to send derived updates only after every tile has accepted the next start.
+     - Round Murphi model with two tiles, bench run ``rounds`` (updates in IDLE dropped and
+       counted).
+   * - S2
+     - A core reset keeps the SRAM distances but clears the bitmap. A replayed round finds the
+       lowered distance already stored, sets no bit, and the vertex never enters the frontier.
+     - high
+     - A core reset sets STATUS bit 8 (INIT needed). The specification requires INIT on every
+       tile and a restart from the source after a core reset.
+     - Bench run ``reset_core`` (recovery with INIT and a new round).
+   * - S3
+     - Port delays counted from the ``clk`` port would leave a frontier output 470 ps less the
+       350 ps insertion, and 520 inputs would need 350 ps of hold delay each.
+     - none
+     - Not a fault of this design. Port budgets are set with ``at_mean_arrival``, so they count
+       from the mean clock arrival at the registers, and port registers stand within 30 ps of
+       that mean.
+     - Sign-off timing after the clock tree (port budgets and port-register skew).
+   * - S4
+     - A CONTROL.INIT write and a start transfer take effect at one edge in IDLE. The plan gave
+       no priority.
+     - medium
+     - The start wins. The INIT is ignored and sets STATUS bit 7.
+     - Round Murphi model, bench run ``init`` (write before, at and after the start edge).
+
+The review also recomputed the synthesized area. About 9,000 scan flops put it near 6,400 um2
+and the core near 136 um on a side. The core is set from the first synthesis, so only the
+estimate changed.

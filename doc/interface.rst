@@ -1,0 +1,376 @@
+Sutton-RLX interface
+====================
+
+Sutton-RLX owns 2,048 vertices of the graph and keeps the lowest distance offered to each. It
+takes up to eight updates a cycle from the network router on its west edge, streams the
+vertices whose distance fell in a round to the edge fetcher on its east edge, and is steered by
+the chip's sequencer through a round handshake and a register port on its north edge. This note
+gives everything that is seen at the ports and registers, with the rules that a testbench needs.
+
+Ports
+-----
+
+All handshakes are valid/ready: a transfer completes at a rising edge of the port's clock at
+which both are high. A valid output holds its data until the transfer completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - Core reset, synchronous, active low
+   * - ``upd_valid``
+     - in
+     - 8
+     - clk
+     - Update lane i offers an update
+   * - ``upd_ready``
+     - out
+     - 8
+     - clk
+     - Update lane i can take it (registered)
+   * - ``upd_vertex``
+     - in
+     - 256
+     - clk
+     - Vertex ID of lane i in bits 32i+31..32i
+   * - ``upd_distance``
+     - in
+     - 256
+     - clk
+     - Candidate distance of lane i in bits 32i+31..32i
+   * - ``front_valid``
+     - out
+     - 4
+     - clk
+     - Frontier lane j carries a changed vertex (registered)
+   * - ``front_ready``
+     - in
+     - 4
+     - clk
+     - The edge fetcher takes lane j
+   * - ``front_vertex``
+     - out
+     - 128
+     - clk
+     - Vertex ID of lane j in bits 32j+31..32j
+   * - ``front_distance``
+     - out
+     - 128
+     - clk
+     - Its new distance
+   * - ``round_start_valid``
+     - in
+     - 1
+     - clk
+     - The sequencer opens a round
+   * - ``round_start_ready``
+     - out
+     - 1
+     - clk
+     - The tile can open a round (registered)
+   * - ``round_end_valid``
+     - in
+     - 1
+     - clk
+     - Every update of the round has been accepted by every tile
+   * - ``round_end_ready``
+     - out
+     - 1
+     - clk
+     - The round is complete here, one-cycle pulse (registered)
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - Register clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - Register port reset, synchronous, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Request, held until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg_clk
+     - Byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - One-cycle acknowledge (registered)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid with ``reg_ack``, zero for a write
+   * - ``scan_en``
+     - in
+     - 1
+     - clk, reg_clk
+     - Scan shift enable, held low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - clk, reg_clk
+     - Scan chain inputs, chain 15 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - clk, reg_clk
+     - Scan chain outputs
+
+Vertex mapping
+--------------
+
+A vertex is owned when ``vertex[31:11]`` equals ``VERTEX_BASE[31:11]`` and ``vertex[10:0]`` is
+below ``VERTEX_COUNT``. The local index L is ``vertex[10:0]``. Distances are 32-bit unsigned
+and all ones means unreached, so an update of all ones never changes a distance.
+
+Each local index lives in bank ``L[2:0]`` as bank-local vertex ``L[10:3]``. Its SRAM word is
+``L[10:4]`` and its half is ``L[3]`` (bits 31:0 for 0, bits 63:32 for 1). The mapping is not
+visible at the ports except through throughput: updates to distinct banks never contend.
+
+Rounds
+------
+
+The tile is in one of five phases, which STATUS shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Phase
+     - Code
+     - Behaviour
+   * - IDLE
+     - 0
+     - ``upd_ready`` high; updates are accepted, dropped and counted in DROPPED_COUNT.
+       ``round_start_ready`` high unless an INIT is pending.
+   * - RELAX
+     - 1
+     - Updates are accepted and applied. Each lowers its vertex's distance when it is lower.
+   * - FLUSH
+     - 2
+     - ``upd_ready`` low; the tile waits until every update in flight is applied.
+   * - DRAIN
+     - 3
+     - The frontier leaves on the ``front_`` lanes.
+   * - INIT
+     - 4
+     - Every distance is set to all ones and the frontier is cleared, in 128 cycles.
+
+A round runs as follows.
+
+1. In IDLE the sequencer raises ``round_start_valid``. The transfer completes at the first edge
+   at which ``round_start_ready`` is also high, and the tile enters RELAX. CHANGED_COUNT clears.
+2. The router sends updates. Whether an update is applied is decided by the phase at the edge at
+   which its lane transfer completes: RELAX applies it, IDLE drops it.
+3. Once every tile has accepted every update of the round, the sequencer raises
+   ``round_end_valid`` and holds it. The tile lowers ``upd_ready`` (FLUSH) and waits until every
+   update it accepted has been applied.
+4. In DRAIN each vertex whose distance fell in the round leaves once on the frontier lanes.
+5. ``round_end_ready`` then goes high for exactly one cycle, completing the end transfer. ROUND
+   increments, CHANGED_COUNT holds the number of frontier entries, and the tile is in IDLE.
+
+``round_end_valid`` in IDLE is answered at once: ``round_end_ready`` pulses, CHANGED_COUNT
+becomes zero, ROUND keeps its value and STATUS sets its end-without-start flag. A core reset in
+mid-round therefore leaves neither the router nor the sequencer waiting.
+
+An update within a round may lower a distance that an earlier update of the same round set.
+Updates to one vertex in one round may be applied in any order. The result is the same, because
+only the lowest distance offered is kept. A vertex is in the frontier when its distance at the
+end of the round is below its distance at the start.
+
+Frontier
+--------
+
+The frontier is sent in rows. Row r holds local indexes 8r to 8r+7, and rows leave in
+ascending order, so the whole frontier leaves in ascending order of L. A beat carries up to four
+changed vertices of one row, the k-th lowest on lane k. A row with more than four changed
+vertices takes two beats, the fifth to eighth on lanes 0 to 3 of the second. A lane with no
+vertex in a beat stays invalid.
+
+A beat leaves only when all four lane registers can take it, that is, each is empty or completes
+its transfer in that cycle. Lanes of one beat may be taken by the edge fetcher in different
+cycles. ``front_vertex`` is ``{VERTEX_BASE[31:11], L}`` and ``front_distance`` is the vertex's
+distance at the end of the round.
+
+The edge fetcher must store the frontier it receives (up to 2,048 entries per tile) and send the
+updates that it derives from it only after every tile has accepted the next ``round_start``.
+A tile that has ended its round drops updates until then, and a tile still in DRAIN holds
+``upd_ready`` low, so an edge fetcher that forwards updates during DRAIN can lose updates or
+stall the drains.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all
+four stable until ``reg_ack``. ``reg_ack`` is high for one ``reg_clk`` cycle with ``reg_rdata``.
+In the cycle after ``reg_ack`` the host either drops ``reg_req`` or presents its next request.
+An access takes about four ``reg_clk`` cycles and three ``clk`` cycles, because the request and
+the acknowledge each cross a two-flop synchronizer. The registers live in the ``clk`` domain, so
+a register access is ordered against core events by the ``clk`` edge at which it takes effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 7 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x524C5801
+     - Identifier
+   * - 0x0004
+     - CONTROL
+     - WO
+     - 
+     - Bit 0 INIT. Bit 1 CLEAR: clears STATUS bits 4 to 7, MISROUTED_COUNT and DROPPED_COUNT.
+       Reads 0.
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x00000100
+     - Bits 2:0 phase code. Bit 3 INIT busy. Bit 4 an update was misrouted. Bit 5 an update
+       was dropped in IDLE. Bit 6 an end arrived without a start. Bit 7 an INIT was ignored.
+       Bit 8 INIT needed.
+   * - 0x000C
+     - VERTEX_BASE
+     - RW
+     - 0
+     - Bits 31:11. Bits 10:0 read 0.
+   * - 0x0010
+     - VERTEX_COUNT
+     - RW
+     - 0x800
+     - Bits 11:0. Bits 31:12 read 0. A value above 2048 owns the whole range.
+   * - 0x0014
+     - ROUND
+     - RW
+     - 0
+     - Round number, increments when a round completes.
+   * - 0x0018
+     - CHANGED_COUNT
+     - RO
+     - 0
+     - Frontier entries sent in the current or last round.
+   * - 0x001C
+     - MISROUTED_COUNT
+     - RO
+     - 0
+     - Updates dropped in RELAX by the ownership check. Wraps.
+   * - 0x0020
+     - DROPPED_COUNT
+     - RO
+     - 0
+     - Updates accepted and dropped in IDLE. Wraps.
+
+Unmapped addresses read 0 and ignore writes, as do writes to read-only registers. STATUS bits 4
+to 7 are sticky until CONTROL.CLEAR. Bit 8 is set by every core reset and cleared when an INIT
+completes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Writes to VERTEX_BASE or VERTEX_COUNT outside IDLE
+     - Ignored, with no flag.
+   * - CONTROL.INIT outside IDLE
+     - Ignored, STATUS bit 7 set.
+   * - CONTROL.INIT taking effect at the edge at which a start transfer completes
+     - The start wins. RELAX opens, the INIT is ignored and STATUS bit 7 is set.
+   * - CONTROL.INIT taking effect in IDLE before the start
+     - ``round_start_ready`` is low from the next cycle until the INIT is done, and the start
+       waits.
+   * - A write to ROUND at the edge at which a round completes
+     - The written value is kept.
+   * - A counter or STATUS read while the counter moves
+     - Returns the value before that edge. The order is free.
+   * - CONTROL.CLEAR at the edge of a counted event
+     - The register clears, and the event of that edge is lost from the count.
+   * - Several lanes with updates to one vertex in one cycle
+     - All are applied in one grant of up to ``MERGE_INPUTS`` lanes (8 in this build), and the
+       lowest wins. Lanes beyond that retry in the next cycle. The order is free.
+   * - Updates to one vertex in consecutive cycles
+     - All are applied, the lowest wins, and the vertex leaves once in the frontier.
+   * - Two vertices that share an SRAM word
+     - Independent. Each half is written alone.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is registered twice in its own domain before it
+acts, so it takes effect at the third edge at which it is low and ends at the second edge after
+it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The core returns to IDLE with empty pipelines and the register defaults. Distances in
+       the SRAMs are kept, but the frontier is cleared and STATUS bit 8 (INIT needed) is set.
+       ``upd_ready``, ``round_start_ready``, ``round_end_ready`` and ``front_valid`` are low.
+       Updates in flight, including those accepted at the first two edges of the reset, are
+       lost.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - The register front end returns to idle. ``reg_ack`` stays low. A core access in flight
+       completes in the core without an acknowledge, and the front end takes no new request
+       until the core's acknowledge has fallen.
+
+A core reset affects the register handshake as follows. The core side's acknowledge and read
+data clear when the request falls, not on ``rst_n``. So an access that was acknowledged completes
+with its data. An access that reaches the core during the reset waits and completes after it,
+on the default registers. A write acknowledged just before a core reset is overwritten by the
+defaults.
+
+After a core reset the distances kept in the SRAMs no longer match any frontier, so the search
+must restart: the host writes VERTEX_BASE, VERTEX_COUNT and ROUND, runs INIT on every tile, and
+the sequencer starts again from the source vertex. A replayed round without INIT would find the
+lowered distances already stored and leave their vertices out of the frontier.
+
+Both resets may be asserted together, in any order and at any time, each for at least its
+minimum length.

@@ -1,0 +1,277 @@
+Sutton-RLX specification
+========================
+
+Sutton-RLX is one tile of the relaxation array of a graph accelerator. The array runs
+Bellman-Ford style shortest-path rounds over 64 tiles, one for each HBM3E channel. Each tile owns
+2,048 vertices, keeps the lowest distance offered to each in eight two-port SRAMs, and at the
+round barrier sends every vertex whose distance fell to the edge fetcher. A channel delivers
+64 GB/s of 8-byte edge records, which is one update per lane per cycle at 1.0 GHz over eight
+lanes. The tile is built in ASAP7 for a 1.0 GHz core clock and signed off flat as the level
+``sutton_rlx``.
+
+What is seen at the ports and registers is in the interface note. This note describes how the
+tile works inside, and derives its sizes, floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Copies
+     - Function
+   * - ``sutton_ingress``
+     - 8
+     - Two-entry skid register, ownership check, lane head register
+   * - ``sutton_crossbar``
+     - 1
+     - Round-robin grant per bank, pairwise head matches, merge vectors, X1 registers
+   * - ``sutton_merge``
+     - 8
+     - X2 registers beside the bank, min tree over the merged lanes in two stages
+   * - ``sutton_bank``
+     - 8
+     - Pending buffer, SRAM read, compare, masked write, bitmap set request
+   * - ``sutton_bank_sram``
+     - 8
+     - Wrapper of the kit macro ``fakeregfile_128x64`` (128 words of 64 bits)
+   * - ``sutton_bitmap``
+     - 1
+     - 2,048 active flags in eight slices of 256
+   * - ``sutton_scanner``
+     - 1
+     - Frontier walk at the barrier and the four frontier lane registers
+   * - ``sutton_round``
+     - 1
+     - Phases IDLE, RELAX, FLUSH, DRAIN and INIT, round handshakes
+   * - ``sutton_regs``
+     - 1
+     - Register block and counters, core side of the register handshake
+   * - ``sutton_reg_port``
+     - 1
+     - Register front end on ``reg_clk``
+   * - ``sutton_sync``
+     - 2
+     - Two-flop synchronizer
+   * - ``sutton_clock_gate``
+     - 22
+     - Integrated clock gate with test enable
+
+Pipeline
+--------
+
+An uncontended update takes eight cycles from its lane transfer to the SRAM write, against the
+limit of ten. Edge 0 is the edge at which the lane transfer completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 22 62
+
+   * - Stage
+     - Edge
+     - Unit
+     - Work
+   * - I0
+     - 0
+     - ``sutton_ingress``
+     - Skid register captures the update; ``upd_ready`` is registered
+   * - I1
+     - 1
+     - ``sutton_ingress``
+     - Ownership check, bank and bank-local vertex into the lane head
+   * - X1
+     - 2
+     - ``sutton_crossbar``
+     - Grant per bank, merge vector, pop; payloads and merge vectors registered
+   * - X2
+     - 3
+     - ``sutton_merge``
+     - Broadcast to register stages beside each bank
+   * - M1, M2
+     - 4, 5
+     - ``sutton_merge``
+     - Min tree over the merged lanes
+   * - B1
+     - 6
+     - ``sutton_bank``
+     - Pending-buffer match; a hit merges, a miss allocates and reads the SRAM
+   * - B2
+     - 7
+     - ``sutton_bank``
+     - Read half compared with the entry's best distance
+   * - B3
+     - 8
+     - ``sutton_bank``
+     - Masked write of the 32-bit half when lower, bitmap set request
+
+The lane heads, the arbiters and the pop form a one-cycle loop. All 28 pairs of lane heads are
+compared (eleven-bit equality) in parallel with the arbiters, so the merge vector is the grant
+ANDed with those matches, and the next head is ready in the following cycle. A bubble in this
+loop would halve throughput.
+
+Throughput
+~~~~~~~~~~
+
+Each lane offers its head to one bank, and a lane whose bank grants another lane waits. With
+eight lanes, eight banks and uniformly random banks this is input-queued switching with
+head-of-line blocking, whose saturation throughput is 0.618 per lane for large switches and
+somewhat higher for eight ports. That gives at least 4.95 updates a cycle against the required
+4.5. Distinct vertices spread over all eight banks give 8 a cycle. Duplicates of one vertex in
+one cycle merge into one grant of up to ``MERGE_INPUTS`` lanes.
+
+``MERGE_INPUTS`` is planned at 8 and accepted from 4 to 8, and it moves the size most. At 4,
+throughput on distinct vertices holds, and a larger duplicate burst leaves its extra lanes to
+retry in the next cycle. The value is chosen from the first synthesis (see the run records).
+
+Bank pipeline and pending buffer
+--------------------------------
+
+Each bank has a pending buffer of four entries. An entry holds the bank-local vertex (8 bits),
+``best`` (the lowest distance offered), ``stored`` (the SRAM's value once read) and a dirty flag.
+Updates to a vertex with a live entry never read the SRAM.
+
+- An event is an allocation (a miss in B1, which issues the read) or a merge (a hit in B1). A
+  merge takes one cycle: an eight-bit match over four entries, a 32-bit compare and a select.
+- In B2 the entry loads ``stored`` from the read half and sets dirty when ``best`` is below it. A
+  merge in or after that cycle sets dirty only when it lowers ``best`` below ``stored``.
+- Every event owns the write slot two cycles after it (B3). The slot writes ``best`` and sets the
+  bitmap bit only when the entry is dirty. ``stored`` then takes ``best`` and dirty clears.
+- An entry retires when the slot of its last event has passed.
+
+A bank takes at most one event a cycle and so issues at most one write a cycle. An entry lives
+at most three cycles past its last event, so at most three entries are live and four never
+fill. The bank never stalls the crossbar. An RTL assertion checks that a miss always finds a
+free entry.
+
+Both SRAM ports share the bank's clock. When two vertices share a word (halves 0 and 1), a read
+and a write of that word can meet at one edge. The read then returns undefined data on the bits
+being written, and the bank uses only the other half. The testbench's SRAM model returns wrong
+data on those bits.
+
+Active bitmap, scanner and frontier
+-----------------------------------
+
+``sutton_bitmap`` holds one flag per vertex as eight slices of 256, one per bank, placed together
+beside the scanner. A bank that lowers a distance sends its bank-local vertex with a set strobe.
+
+At the barrier ``sutton_scanner`` walks the bitmap row by row. Row r is bank-local vertex r in all
+eight banks (local indexes 8r to 8r+7). The scanner finds the next non-empty row, reads word
+``r[7:1]`` in every bank, selects half ``r[0]``, and sends the set vertices of the row in
+ascending order on the four frontier lanes, in two beats when more than four are set. Flags
+clear as they are sent.
+
+Round control and registers
+---------------------------
+
+``sutton_round`` steps through IDLE, RELAX, FLUSH, DRAIN and INIT as the interface note gives.
+FLUSH ends when every lane, the crossbar, every merge and bank stage, every pending-buffer entry
+and every bitmap set request is empty. INIT writes all ones into word w of all eight SRAMs in
+cycle w, so it takes 128 cycles, and clears the bitmap.
+
+The register block lives in the ``clk`` domain. ``sutton_reg_port`` on ``reg_clk`` captures a
+request and raises a request level, which crosses to ``clk`` through a two-flop synchronizer.
+Address and data cross as qualified data, stable while the level is high. The core executes the
+access once, raises its acknowledge level and holds the read data, and the level crosses back
+through a second synchronizer. The front end then pulses ``reg_ack`` and drops its request, and
+the core drops its acknowledge when it sees the request fall.
+
+Clocks, resets and gating
+-------------------------
+
+``clk`` (1.0 ns) and ``reg_clk`` (10 ns) are unrelated. In the shift mode both run at 100 MHz.
+Both resets are synchronous and registered twice in their own domain before use.
+
+About twenty coarse clock gates sit beside the clock root and drive their own subtrees: one for
+each pair of ingress lanes, one for the crossbar, one for each bank pipeline (X2 registers, merge,
+bank and its SRAM), one for each bitmap slice, and one for the scanner with the frontier lanes.
+Round control, the register block, the reset pipeline and the synchronizers are not gated. Each
+gate's enable is its unit's work enable OR the internal core reset OR the unit holding data (a
+valid register, a live entry, an unaccepted frontier beat). So the synchronous reset reaches
+every gated flop, and no unit freezes with data in it. In IDLE after the pipelines empty every
+gated enable is low, which keeps idle standard-cell power under 15% of full load.
+
+Each gate is an ICG cell behind ``sutton_clock_gate``, with ``scan_en`` on its test enable.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, whose output is inverted) and the flops are stitched by
+placement into 16 chains: 15 on ``clk`` and one on ``reg_clk``. The chains never cross clocks,
+and no chain ends on the first stage of a synchronizer. The scan ports are declared in the RTL,
+with ``scan_out`` tied low until the flow stitches the chains.
+
+Floorplan
+---------
+
+The outline is fixed from the first synthesis at 47% utilization (standard cells and macros over
+the core), because the crossbar is wire-bound, and its aspect ratio is at most 1.2:1. The eight
+SRAMs are 8.36 by 33.6 um each, 2,248 um2 together, with every signal pin on the west edge on M4.
+
+- The SRAMs stand in two rows of four, flush with the north and south core edges and centred in
+  x. Banks 0 to 3 are north and 4 to 7 south. Each row is two facing pairs (MY, a shared
+  channel, R0), on the M4 track grid and never rotated. A channel carries about 230 nets of two
+  banks and holds their SRAM-side registers, so it is 20 to 30 um wide and a row spans 75 to
+  95 um.
+- The ingress lanes fill the west region and the bitmap, scanner and frontier registers the east
+  region, each about 20 to 30 um wide, running the full height beside the rows and through the
+  middle band. The crossbar and the merge trees sit in the middle band between the rows, so the
+  broadcast runs at most about 100 um from the crossbar register to a channel.
+- Update pins are on the west edge, frontier pins on the east edge, round, register, clock and
+  reset pins on the north edge with ``clk`` at its centre, and scan pins on the south edge.
+- The root buffer and the clock gates are placed at the core centre.
+- Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the logic and
+  over the SRAMs' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply
+  pins.
+
+Timing budget
+-------------
+
+Sign-off is at SS, 0.63 V, 100 C with 5% OCV on cells and nets, and hold also at FF. Every path
+has 1,000 ps less 30 ps of setup uncertainty. The SRAM has a typical view only, so it is derated
+10%: clock to data 218 ps becomes 240 ps, and setup and hold of 50 ps become 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Budget
+   * - Grant loop (X1)
+     - Head registers to the arbiters, the pairwise matches and the pop, and back to the
+       heads across about 40 um, in 970 ps less clock-to-output and setup.
+   * - Pending merge (B1)
+     - The eight-bit match, 32-bit compare and select in one cycle, under the SLVT cap.
+   * - SRAM read (B2)
+     - 240 ps access, half select and a 32-bit compare into the decision register.
+   * - Broadcast (X2)
+     - Up to about 100 um from the crossbar register to the bank-side registers, with nothing
+       else in the cycle.
+   * - Ports
+     - Input delays of 400 ps (west), 450 ps (north) and 4 ns on ``reg_clk``, output delays of
+       500 ps (east) and 450 ps (north), counted from the mean clock arrival at the registers.
+       Inputs are registered within a few gates of their pins and outputs come from registers
+       at their edge, and port registers stand within 30 ps of the mean arrival.
+
+The clock tree has 80 ps of skew and 350 ps of insertion delay over every ``clk`` sink, SRAM
+clock pins included. Flops and clock buffers are LVT, RVT is used where slack allows, and SLVT
+stays at or below 25% of cells.
+
+Power
+-----
+
+IR analysis assumes 5 mW for each SRAM, reading and writing every cycle. The static drop is at
+most 3% on each rail. Idle power is that of the tile in IDLE with ``clk`` running, and its
+standard-cell part must stay at or below 15% of the sustained workload's.
+
+Verification
+------------
+
+The transaction-level reference model (``model/sutton_ref_pkg.sv``) applies each accepted update
+to a distance array and gives the frontier, the counts and the registers of every round. Two
+Murphi models were checked before the bank and the round control were written (``make model``):
+one of the bank pipeline cycle by cycle, and one of the round, update and frontier messages. The
+top-level testbench is written from this specification and the interface note, and checks the
+design against the reference model. Its ``workload`` run measures the sustained throughput and
+gives the activity for power.
