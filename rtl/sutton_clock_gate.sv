@@ -1,0 +1,17 @@
+// Integrated clock gate at the root of one gated subtree.
+module sutton_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // x4 drives the first level of the subtree buffers placed behind it
+  ICGx4_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
