@@ -195,11 +195,13 @@ A round runs as follows.
 2. The router sends updates. Whether an update is applied is decided by the phase at the edge at
    which its lane transfer completes: RELAX applies it, IDLE drops it.
 3. Once every tile has accepted every update of the round, the sequencer raises
-   ``round_end_valid`` and holds it. The tile lowers ``upd_ready`` (FLUSH) and waits until every
-   update it accepted has been applied.
+   ``round_end_valid`` and holds it. The tile lowers ``upd_ready`` one cycle later (FLUSH), so
+   a transfer may still complete at that edge and is applied. It then waits until every update
+   it accepted has been applied.
 4. In DRAIN each vertex whose distance fell in the round leaves once on the frontier lanes.
-5. ``round_end_ready`` then goes high for exactly one cycle, completing the end transfer. ROUND
-   increments, CHANGED_COUNT holds the number of frontier entries, and the tile is in IDLE.
+5. Once the last beat has been taken by the edge fetcher, ``round_end_ready`` goes high for
+   exactly one cycle, completing the end transfer. At that edge ROUND increments, CHANGED_COUNT
+   holds the number of frontier entries, and the tile enters IDLE.
 
 ``round_end_valid`` in IDLE is answered at once: ``round_end_ready`` pulses, CHANGED_COUNT
 becomes zero, ROUND keeps its value and STATUS sets its end-without-start flag. A core reset in
@@ -298,7 +300,11 @@ a register access is ordered against core events by the ``clk`` edge at which it
      - 0
      - Updates accepted and dropped in IDLE. Wraps.
 
-Unmapped addresses read 0 and ignore writes, as do writes to read-only registers. STATUS bits 4
+Unmapped addresses read 0 and ignore writes, as do writes to read-only registers. An address
+must match exactly, so an unaligned address is unmapped. ``reg_rdata`` is zero whenever
+``reg_ack`` is low. MISROUTED_COUNT and DROPPED_COUNT follow the lanes by two cycles and
+CHANGED_COUNT (12 bits) follows the frontier by one. A CONTROL write acts on the phase one
+``clk`` edge after the register access. STATUS bits 4
 to 7 are sticky until CONTROL.CLEAR. Bit 8 is set by every core reset and cleared when an INIT
 completes.
 
@@ -322,6 +328,10 @@ Where requests meet
        waits.
    * - A write to ROUND at the edge at which a round completes
      - The written value is kept.
+   * - ``round_start_valid`` and ``round_end_valid`` both high in IDLE
+     - The start wins, and the end then ends that round.
+   * - ``round_end_valid`` during INIT
+     - It waits, and is answered as an end without start when INIT is done.
    * - A counter or STATUS read while the counter moves
      - Returns the value before that edge. The order is free.
    * - CONTROL.CLEAR at the edge of a counted event
@@ -352,9 +362,9 @@ it rises.
      - 8 ``clk`` cycles
      - The core returns to IDLE with empty pipelines and the register defaults. Distances in
        the SRAMs are kept, but the frontier is cleared and STATUS bit 8 (INIT needed) is set.
-       ``upd_ready``, ``round_start_ready``, ``round_end_ready`` and ``front_valid`` are low.
-       Updates in flight, including those accepted at the first two edges of the reset, are
-       lost.
+       ``upd_ready``, ``round_start_ready``, ``round_end_ready`` and ``front_valid`` are low
+       after the third edge. Updates in flight, including those accepted at the first three
+       edges of the reset, are lost.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The register front end returns to idle. ``reg_ack`` stays low. A core access in flight

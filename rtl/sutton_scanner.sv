@@ -98,6 +98,7 @@ module sutton_scanner (
   logic [15:0] row_group_select;
   logic [15:0] row_offset_select;
   logic [7:0]  row_bits;
+  logic        row_single;                  // four set bits or fewer
   logic [255:0] slice [8];
 
   always_comb begin
@@ -113,20 +114,39 @@ module sutton_scanner (
     end
   end
 
+  always_comb begin
+    logic [3:0] count;
+    count = '0;
+    for (int b = 0; b < 8; b++)
+      count = count + 4'(row_bits[b]);
+    row_single = count <= 4'd4;
+  end
+
+  // ROW HANDOFF
+  // A row waits in a spare slot when the emit slot is busy, so the walk advances on registered
+  // state alone and front_ready reaches only the emit slot, the spare slot and the lanes.
+  logic       spare_valid;
+  logic [7:0] spare_row;
+  logic [7:0] spare_bits;
+  logic       spare_single;
+  logic       row_advance;
+
+  assign row_advance = ~row_valid | ~spare_valid;
+  assign pick = walking & ~starting & row_advance & (|group_rows);
+  assign group_empty_next = pick ? ~|rows_left : ~|group_rows;
+  assign load_group = walking & ~starting & group_empty_next & candidate_any;
+
   // EMIT STAGE
   logic       emit_valid;
   logic [7:0] emit_row;
   logic [7:0] emit_bits;
   logic [7:0] emit_row_bits;                // whole row, for the clear
+  logic       emit_last;                    // beat on show is the last of its row
 
-  logic [7:0]      lane_select [4];
-  logic [3:0]      lane_valid;
-  logic [7:0]      beat_bits;
-  logic            last_beat;
-  logic            lanes_free;
-  logic            beat_leave;
-  logic            emit_advance;
-  logic            row_advance;
+  logic [7:0] lane_select [4];
+  logic [3:0] lane_valid;
+  logic [7:0] beat_bits;
+  logic [2:0] beat_count;
 
   // The k-th lowest set bit of the row goes to lane k.
   always_comb begin
@@ -137,10 +157,7 @@ module sutton_scanner (
         lane_select[k][b] = emit_bits[b] & (rank == 4'(k));
       rank = rank + 4'(emit_bits[b]);
     end
-    last_beat = rank <= 4'd4;
   end
-
-  logic [2:0] beat_count;
 
   always_comb begin
     beat_bits = '0;
@@ -152,19 +169,61 @@ module sutton_scanner (
     end
   end
 
-  assign lanes_free = &(~front_valid | front_ready);
-  assign beat_leave = emit_valid & lanes_free;
-  assign emit_advance = ~emit_valid | (beat_leave & last_beat);
-  assign row_advance = ~row_valid | emit_advance;
-
-  assign pick = walking & ~starting & row_advance & (|group_rows);
-  assign group_empty_next = pick ? ~|rows_left : ~|group_rows;
-  assign load_group = walking & ~starting & group_empty_next & candidate_any;
-
   // SRAM READ
-  // The SRAM output must belong to the row in the emit stage in every cycle, so the word is
-  // read again while the row waits and the next row's word is read at the edge it moves up.
-  assign read_word = emit_advance ? row[7:1] : emit_row[7:1];
+  // The read address is chosen a cycle ahead by read_take, because front_ready arrives too late
+  // to steer the eight SRAMs. The guess assumes that a lane that is ready now stays ready. After
+  // a wrong guess the data belongs to another row, so the beat waits a cycle for a second read.
+  logic read_take;                          // emit slot expected to take the next row
+  logic read_match;                         // read_data belongs to the emit row
+
+  assign read_word = ~read_take ? emit_row[7:1] : spare_valid ? spare_row[7:1] : row[7:1];
+  assign read_enable = walking;
+
+  // BEAT AND TAKE
+  logic lanes_free;
+  logic beat_leave;
+  logic take;
+  logic push;
+
+  assign lanes_free = &(~front_valid | front_ready);
+  assign beat_leave = emit_valid & read_match & lanes_free;
+  assign take = ~emit_valid | (beat_leave & emit_last);
+  assign push = row_valid & ~spare_valid;
+
+  // NEXT STATE
+  // Each term is worked out for both outcomes of beat_leave and then selected by it, which
+  // keeps front_ready a few gates from every register.
+  logic [3:0] front_valid_next;
+  logic       next_single;
+  logic       emit_valid_next;
+  logic       emit_last_next;
+  logic       spare_valid_next;
+  logic       read_match_next;
+  logic       read_take_next;
+  logic       take_after_leave;
+  logic       take_after_stay;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      front_valid_next[k] = beat_leave ? lane_valid[k] : front_valid[k] & ~front_ready[k];
+  end
+
+  assign next_single = spare_valid ? spare_single : row_single;
+  assign emit_valid_next = beat_leave ? ~emit_last | spare_valid | row_valid
+                                      : emit_valid | spare_valid | row_valid;
+  assign emit_last_next = beat_leave ? ~emit_last | next_single
+                                     : emit_valid ? emit_last : next_single;
+  assign spare_valid_next = spare_valid ? ~take : push & ~take;
+  assign read_match_next = beat_leave ? read_take == emit_last : read_take == ~emit_valid;
+
+  // The next read guesses that a lane which is ready now stays ready.
+  assign take_after_leave = (emit_last & ~spare_valid & ~row_valid)
+                          | ((read_take == emit_last) & (~emit_last | next_single)
+                             & &(~lane_valid | front_ready));
+  assign take_after_stay = (~emit_valid & ~spare_valid & ~row_valid)
+                         | ((read_take == ~emit_valid) & (emit_valid ? emit_last : next_single)
+                            & lanes_free);
+  assign read_take_next = beat_leave ? take_after_leave : take_after_stay;
 
   // LANE DATA
   logic [3:0][31:0] lane_vertex;
@@ -191,8 +250,8 @@ module sutton_scanner (
   end
 
   // FINISH
-  assign finished = walking & ~starting & ~|group_rows & ~candidate_any & ~row_valid & ~emit_valid
-                  & ~|clear_bank & ~|front_valid;
+  assign finished = walking & ~starting & ~|group_rows & ~candidate_any & ~row_valid & ~spare_valid
+                  & ~emit_valid & ~|clear_bank & ~|front_valid;
 
   // WALK REGISTERS
   always_ff @(posedge clk) begin
@@ -202,7 +261,10 @@ module sutton_scanner (
       group_loaded <= 1'b0;
       group_rows <= '0;
       row_valid <= 1'b0;
+      spare_valid <= 1'b0;
       emit_valid <= 1'b0;
+      read_take <= 1'b1;
+      read_match <= 1'b0;
       drain_done <= 1'b0;
     end else begin
       drain_done <= finished;
@@ -227,8 +289,10 @@ module sutton_scanner (
       if (row_advance)
         row_valid <= pick;
 
-      if (emit_advance)
-        emit_valid <= row_valid;
+      spare_valid <= spare_valid_next;
+      emit_valid <= emit_valid_next;
+      read_take <= read_take_next;
+      read_match <= read_match_next;
     end
   end
 
@@ -247,13 +311,24 @@ module sutton_scanner (
       row_offset_select <= pick_select;
     end
 
-    if (emit_advance) begin
+    if (push & ~take) begin
+      spare_row <= row;
+      spare_bits <= row_bits;
+      spare_single <= row_single;
+    end
+
+    if (take & spare_valid) begin
+      emit_row <= spare_row;
+      emit_bits <= spare_bits;
+      emit_row_bits <= spare_bits;
+    end else if (take) begin
       emit_row <= row;
       emit_bits <= row_bits;
       emit_row_bits <= row_bits;
     end else if (beat_leave) begin
       emit_bits <= emit_bits & ~beat_bits;
     end
+    emit_last <= emit_last_next;
   end
 
   // FRONTIER LANES
@@ -263,19 +338,14 @@ module sutton_scanner (
       clear_bank <= '0;
       emitted <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (beat_leave)
-          front_valid[k] <= lane_valid[k];
-        else if (front_ready[k])
-          front_valid[k] <= 1'b0;
-      end
-      clear_bank <= (beat_leave & last_beat) ? emit_row_bits : 8'd0;
+      front_valid <= front_valid_next;
+      clear_bank <= (beat_leave & emit_last) ? emit_row_bits : 8'd0;
       emitted <= beat_leave ? beat_count : 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_leave & last_beat)
+    if (beat_leave & emit_last)
       clear_row <= emit_row;
     for (int k = 0; k < 4; k++) begin
       if (beat_leave & lane_valid[k]) begin
@@ -284,8 +354,6 @@ module sutton_scanner (
       end
     end
   end
-
-  assign read_enable = walking;
 
   // CLOCK REQUEST
   // The walk ends only with empty lanes and no clear pending, so these three cover held data.
