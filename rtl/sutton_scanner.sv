@@ -180,12 +180,14 @@ module sutton_scanner (
   assign read_enable = walking;
 
   // BEAT AND TAKE
+  logic [3:0] lane_open;                    // empty or accepted in this cycle
   logic lanes_free;
   logic beat_leave;
   logic take;
   logic push;
 
-  assign lanes_free = &(~front_valid | front_ready);
+  assign lane_open = ~front_valid | front_ready;
+  assign lanes_free = &lane_open;
   assign beat_leave = emit_valid & read_match & lanes_free;
   assign take = ~emit_valid | (beat_leave & emit_last);
   assign push = row_valid & ~spare_valid;
@@ -311,7 +313,7 @@ module sutton_scanner (
       row_offset_select <= pick_select;
     end
 
-    if (push & ~take) begin
+    if (~spare_valid) begin
       spare_row <= row;
       spare_bits <= row_bits;
       spare_single <= row_single;
@@ -344,11 +346,13 @@ module sutton_scanner (
     end
   end
 
+  // An open lane register loads whatever the emit stage shows and its valid bit tells whether it
+  // holds a vertex. This keeps front_ready one gate from the 256 data flops.
   always_ff @(posedge clk) begin
     if (beat_leave & emit_last)
       clear_row <= emit_row;
     for (int k = 0; k < 4; k++) begin
-      if (beat_leave & lane_valid[k]) begin
+      if (lane_open[k]) begin
         front_vertex[k] <= lane_vertex[k];
         front_distance[k] <= lane_distance[k];
       end

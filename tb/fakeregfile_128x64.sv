@@ -1,5 +1,7 @@
 // Model of the kit SRAM fakeregfile_128x64 with masked write and undefined collision bits.
-module fakeregfile_128x64 (
+module fakeregfile_128x64
+  import sutton_tb_pkg::*;
+(
   input  logic        rclk,
   input  logic        wclk,
   input  logic        ren_in,
@@ -18,7 +20,7 @@ module fakeregfile_128x64 (
   int unsigned id;
 
   initial begin
-    id = sutton_tb_pkg::register_sram();
+    id = register_sram();
     noise = 64'h5DEE_CE66_D1CE_B00C ^ {32'(id), 32'(id)};
   end
 
@@ -30,7 +32,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      sutton_tb_pkg::record_write(id, waddr_in, wdata_in, wmask_in);
+      record_write(id, waddr_in, wdata_in, wmask_in);
     end
   end
 
@@ -44,7 +46,7 @@ module fakeregfile_128x64 (
       rdata_out <= undefined_bits;
     end else begin
       if (collision_mask != 0)
-        sutton_tb_pkg::record_collision();
+        record_collision();
       rdata_out <= (memory[raddr_in] & ~collision_mask) | (undefined_bits & collision_mask);
     end
   end

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Usage: scripts/xcheck.sh [NETLIST.v]   (RTL from design.json when no netlist is given)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=build/xcheck
+mkdir -p "$out"
+
+# KIT CELL MODELS
+# The kit ships RVT models only, and every file repeats the same primitives. The other
+# flavours differ in their suffix alone, so one copy of each primitive and three of each cell.
+python3 scripts/kit_cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell" "$out/cells.v"
+
+# SOURCES
+if [ $# -ge 1 ]; then
+  design=("$1")
+else
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
+models=(tb/sutton_tb_pkg.sv tb/fakeregfile_128x64.sv)
+
+iverilog -g2012 -s xcheck_tb -o "$out/xcheck.vvp" \
+  "${models[@]}" "${design[@]}" scripts/xcheck_tb.sv \
+  "$out/cells.v" 2> "$out/compile.log" || {
+    grep -v "sorry: ifnone" "$out/compile.log" >&2
+    echo "XCHECK FAIL: compile"
+    exit 1
+  }
+vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
+grep -qx "XCHECK PASS" "$out/run.log"
