@@ -1,0 +1,85 @@
+PROJECT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(PROJECT)/build/flow
+TECH_DIR ?= $(PROJECT)/build/flow/tech
+MODEL_DIR := build/model
+SIGNOFF_CONFIG := signoff/sutton_rlx.toml
+
+RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/base
+PLACED := $(RESULTS)/3_place.odb
+
+# Don't-use lists come from the generated set-up. The platform overwrites DONT_USE_CELLS,
+# so it goes on ORFS's command line.
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	PROJECT_DIR=$(PROJECT) \
+	TECH_DIR=$(TECH_DIR) \
+	NUM_CORES=8
+
+dont_use = $$(sed -n 's/^$(1) = //p' $(TECH_DIR)/tech.mk)
+
+.PHONY: tech synth floorplan place cts route final views signoff model bench early \
+	check-floorplan congestion ci clean-flow
+
+# TECHNOLOGY SET-UP
+tech: $(TECH_DIR)/tech.mk
+
+$(TECH_DIR)/tech.mk: flow/tech.py
+	python3 flow/tech.py --out $(TECH_DIR)
+
+# FLOW STAGES
+# SLVT is barred in synthesis only, so timing repair alone can bring it in.
+synth: tech
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_SYNTH_DONT_USE)" synth
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" route
+
+final: route
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" finish
+
+views: final
+	@echo "views: the hand-off views are not written by this flow yet" && false
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# CHECKS
+check-floorplan:
+	PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk TECH_MK=$(TECH_DIR)/tech.mk \
+		openroad -no_init -exit -threads 8 scripts/check_floorplan.tcl
+
+congestion:
+	PLACED_DB=$(PLACED) REPORT_DIR=$(FLOW_WORK)/reports/asap7/sutton_rlx/base \
+		openroad -no_init -exit -threads 8 flow/scripts/congestion.tcl
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
+
+ci: bench place early check-floorplan
+
+# MODELS
+model:
+	mkdir -p $(MODEL_DIR)
+	for model in model/*.m; do \
+		name=$$(basename $$model .m); \
+		rumur $$model --output $(MODEL_DIR)/$$name.c && \
+		cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread && \
+		./$(MODEL_DIR)/$$name || exit 1; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

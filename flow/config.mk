@@ -1,0 +1,54 @@
+# DESIGN
+export DESIGN_NAME = sutton_rlx
+export DESIGN_NICKNAME = sutton_rlx
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export NUM_CORES = 8
+
+# TECHNOLOGY
+# tech.mk is written by flow/tech.py from the installed kit.
+include $(TECH_DIR)/tech.mk
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TECH_DIR)/fakeregfile_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TECH_DIR)/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TECH_DIR)/fakeregfile_128x64.lib
+export MIN_ROUTING_LAYER = $(TECH_MIN_ROUTING_LAYER)
+export MAX_ROUTING_LAYER = $(TECH_MAX_ROUTING_LAYER)
+export MIN_CLK_ROUTING_LAYER = $(TECH_MIN_CLK_ROUTING_LAYER)
+export CTS_BUF_LIST = $(TECH_CLOCK_CELLS)
+
+# SYNTHESIS
+# Hierarchy is kept down to the smallest unit, so placed cells carry their unit's name.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The core is 47% full of scan-replaced cells, taps and SRAMs. Its height is a multiple of
+# 2.16 um, so the rows and the M4 tracks both meet the north and south SRAM rows.
+export DIE_AREA = 0 0 161.784 159.84
+export CORE_AREA = 2.16 2.16 159.624 157.68
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/clock_gates.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/report_place.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20

@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+
+proc scan_net {iterm block} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block "scan_[$inst getId]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name block} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A synchronizer's first stage samples the other clock, so it may not end a chain.
+proc samples_other_clock {inst other_flops} {
+  set data [[dict get $::scan_sta_cells [$inst getName]] find_pin D]
+  foreach start [get_fanin -to $data -startpoints_only -flat] {
+    if {[catch {[sta::sta_to_db_inst [$start instance]] getName} owner]} {
+      continue
+    }
+    if {[dict exists $other_flops $owner]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# FLOPS BY CLOCK
+set domains [dict create]
+set ::scan_sta_cells [dict create]
+foreach clock {clk reg_clk} {
+  set flops [dict create]
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+      dict set flops [$inst getName] $inst
+      dict set ::scan_sta_cells [$inst getName] $cell
+    }
+  }
+  dict set domains $clock $flops
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set clocked [expr {[dict size [dict get $domains clk]] + [dict size [dict get $domains reg_clk]]}]
+if {$clocked != $scan_flops} {
+  utl::error FLW 921 "$scan_flops scan flops, but $clocked are clocked by clk or reg_clk alone."
+}
+
+# CHAIN ORDER
+# clk flops are cut into 15 strips by x. A chain climbs the left half of its strip and comes
+# back down the right half, so both ends are near the south edge where the scan pins are.
+proc by_location {flops} {
+  set located {}
+  foreach inst [dict values $flops] {
+    lassign [$inst getLocation] x y
+    lappend located [list $x $y $inst]
+  }
+  return $located
+}
+
+proc climb_and_return {located} {
+  set located [lsort -integer -index 0 $located]
+  set half [expr {[llength $located] / 2}]
+  set up [lsort -integer -index 1 [lrange $located 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $located $half end]]
+  set order {}
+  foreach entry [concat $up $down] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+set chains {}
+set core_located [lsort -integer -index 0 [by_location [dict get $domains clk]]]
+set core_count [llength $core_located]
+for {set chain 0} {$chain < 15} {incr chain} {
+  set first [expr {$chain * $core_count / 15}]
+  set last [expr {($chain + 1) * $core_count / 15 - 1}]
+  lappend chains [climb_and_return [lrange $core_located $first $last]]
+}
+lappend chains [climb_and_return [by_location [dict get $domains reg_clk]]]
+
+# STITCH
+# Chains 0 to 14 are on clk and chain 15 on reg_clk, so no chain crosses clocks. SDFH has
+# only QN, so every chain inverts.
+set scan_enable [port_net scan_en $block]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set order [lindex $chains $chain]
+  set clock [expr {$chain == 15 ? "reg_clk" : "clk"}]
+  set other [dict get $domains [expr {$chain == 15 ? "clk" : "reg_clk"}]]
+  set end [expr {[llength $order] - 1}]
+  while {$end > 0 && [samples_other_clock [lindex $order $end] $other]} {
+    set order [concat [lrange $order 0 [expr {$end - 2}]] [list [lindex $order $end] [lindex $order [expr {$end - 1}]]] [lrange $order [expr {$end + 1}] end]]
+    incr end -1
+  }
+
+  set previous [port_net "scan_in\[$chain\]" $block]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_net [$inst findITerm QN] $block]
+  }
+
+  # scan_out is tied low in the RTL; the tie goes and the chain's last QN drives the port.
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$out getNet]
+  $out disconnect
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "TIE*" [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $out connect $previous
+  puts [format "scan chain %2d on %-7s %5d flops" $chain $clock [llength $order]]
+}

@@ -1,0 +1,50 @@
+Run records
+===========
+
+Each row is one flow run that decided something, failed ones included. Figures are from the
+run's own reports at the stage it reached. WNS and TNS are setup at SS with 5% OCV and 30 ps of
+uncertainty, hold at FF. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - 1ec826b
+     - placement
+     - -80.2
+     - -20.42
+     - not run
+     - 0
+     - not routed
+     - 9,108
+     - flow-place.rst
+   * - place-2
+     - 1ec826b
+     - placement
+     - -25.2
+     - -0.36
+     - -10.0 (ideal clocks)
+     - 0
+     - not routed
+     - 9,117
+     - flow-place.rst
+   * - place-3
+     - f3b64e8
+     - placement
+     - -28.4
+     - -13.48
+     - -9.7 (ideal clocks)
+     - 0
+     - not routed
+     - 9,121
+     - flow-place.rst
