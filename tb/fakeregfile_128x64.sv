@@ -1,7 +1,5 @@
 // Model of the kit SRAM fakeregfile_128x64 with masked write and undefined collision bits.
-module fakeregfile_128x64
-  import sutton_tb_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
   input  logic        ren_in,
@@ -12,6 +10,8 @@ module fakeregfile_128x64
   input  logic [63:0] wmask_in,
   output logic [63:0] rdata_out
 );
+
+  import sutton_tb_pkg::*;
 
   logic [63:0] memory [128];
   logic [63:0] noise;
