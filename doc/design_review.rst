@@ -24,7 +24,8 @@ run that covers it. The specification in this folder carries every fix.
      - Each gate enable is the unit's work enable OR the internal core reset OR the unit holding
        data. The minimum ``rst_n`` length covers the reset pipeline and the gate latch.
      - Four-state simulation after reset (``make xcheck``), gate-level runs from random starts
-       (signoff gatesim), bench runs ``reset_core`` and ``reset_both``.
+       (signoff gatesim), bench runs ``reset_core`` and ``reset_port`` (random start states, both
+       resets together).
    * - R2
      - Stored 5, update 10 misses and reads, the compare finds 10 not lower, update 7 hits in
        the same or next cycle. Rewriting wrote 7 over 5 and set the frontier bit, retiring lost
@@ -32,8 +33,8 @@ run that covers it. The specification in this folder carries every fix.
      - high
      - Entries keep ``stored`` and ``best`` and a dirty flag. Dirty is set only when ``best``
        is below ``stored``, and only a dirty write slot writes and sets the bitmap bit.
-     - Bank Murphi model (``make model``), bench run ``pending`` (stored 5 then 10 then 7,
-       stored 8 then 10 then 7, each relative cycle).
+     - Bank Murphi model (``make model``), bench run ``hazards`` (stored 5 then 10 then 7,
+       stored 8 then 10 then 7, in relative cycles 0 to 5).
    * - R3
      - Four live entries and a miss at B1 with more updates for the bank in X1 to M2. Holding B1
        alone overwrote them, and holding them all needed a path from B1 to the arbiters.
@@ -62,7 +63,7 @@ run that covers it. The specification in this folder carries every fix.
      - medium
      - The core side's acknowledge level and read data clear on the falling request, not on
        ``rst_n``. A write acknowledged just before a core reset is overwritten by the defaults.
-     - Bench run ``reset_reg`` (``rst_n`` asserted in each cycle of a register transfer).
+     - Bench run ``reset_transfer`` (``rst_n`` asserted in each cycle of a register transfer).
    * - R7
      - A core reset in FLUSH or DRAIN with ``round_end_valid`` held, or in RELAX with lanes
        backlogged. The tile waited in IDLE for a start and the router for a ready.
@@ -77,8 +78,8 @@ run that covers it. The specification in this folder carries every fix.
      - high
      - The interface requires the edge fetcher to store the frontier (up to 2,048 entries a
        tile) and to send derived updates only after every tile has accepted the next start.
-     - Round Murphi model with two tiles, bench run ``rounds`` (updates in IDLE dropped and
-       counted).
+     - Round Murphi model with two tiles, bench run ``ownership`` (updates in IDLE dropped and
+       counted, traffic across the start and end transfers).
    * - S2
      - A core reset keeps the SRAM distances but clears the bitmap. A replayed round finds the
        lowered distance already stored, sets no bit, and the vertex never enters the frontier.

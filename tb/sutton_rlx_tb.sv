@@ -159,9 +159,6 @@ module sutton_rlx_tb;
   longint unsigned measure_transfers;
   bit latency_armed;
   realtime latency_transfer_time;
-  longint unsigned init_writes_at_start;
-  longint unsigned init_writes_previous;
-  int init_active_edges;
   bit round_end_ready_previous;
 
   // Frontier as seen on the lanes
@@ -253,13 +250,6 @@ module sutton_rlx_tb;
       measure_transfers += $countones(transfers);
     end
 
-    // INIT activity seen at the SRAMs
-    if (sutton_tb_pkg::init_write_count != init_writes_previous)
-      init_active_edges = 2;
-    else if (init_active_edges > 0)
-      init_active_edges--;
-    init_writes_previous = sutton_tb_pkg::init_write_count;
-
     // Frontier lanes
     if (checks_on && !event_lost)
       frontier_monitor();
@@ -274,22 +264,24 @@ module sutton_rlx_tb;
         error("round_end_ready high for more than one cycle");
       if (round_end_ready && !round_end_valid)
         error("round_end_ready without round_end_valid");
-      if (round_start_ready && model.round_open)
-        error("round_start_ready high in an open round");
     end
-    if (round_start_valid && round_start_ready && !event_lost) begin
-      start_count++;
-      start_time = $realtime;
-      if (checks_on) begin
-        model.start_round();
-        init_writes_at_start = sutton_tb_pkg::init_write_count;
-      end
-    end
+    // Updates taken at the end edge would belong to a round that has already drained
+    if (checks_on && !event_lost && round_end_valid && round_end_ready && model.round_open &&
+        upd_ready != 0)
+      error($sformatf("upd_ready %02h in the cycle that completes the round", upd_ready));
     if (round_end_valid && round_end_ready && !event_lost) begin
       end_count++;
       end_time = $realtime;
       if (checks_on)
         round_end_check();
+    end
+    if (checks_on && !event_lost && round_start_ready && model.round_open)
+      error("round_start_ready high in an open round");
+    if (round_start_valid && round_start_ready && !event_lost) begin
+      start_count++;
+      start_time = $realtime;
+      if (checks_on)
+        model.start_round();
     end
     round_end_ready_previous = round_end_ready;
   end
@@ -365,8 +357,7 @@ module sutton_rlx_tb;
       error($sformatf("%0d updates hit distances not set by INIT", model.unknown_touches));
     if (!was_open && frontier_seen.size() != 0)
       error("frontier sent for an end without start");
-    if (model.round_open &&
-        sutton_tb_pkg::init_write_count != init_writes_at_start)
+    if (model.round_open && sutton_tb_pkg::last_init_write_time > start_time)
       error("INIT writes seen at the SRAMs during a round");
     model.end_round(frontier_expected);
     if (frontier_seen.size() != frontier_expected.size())
@@ -408,7 +399,9 @@ module sutton_rlx_tb;
     if (checks_on) begin
       if (reg_ack && reg_ack_previous)
         error("reg_ack high for more than one cycle");
-      if (reg_ack && !reg_req)
+      // The port reset acts at its third edge, so an acknowledge can still arrive after the
+      // host has given up its request
+      if (reg_ack && !reg_req && !(port_low_edges >= 1 && port_low_edges <= 3))
         error("reg_ack without a request");
       if (reg_ack && port_quiet)
         error("reg_ack while the register port is in reset");
@@ -563,8 +556,8 @@ module sutton_rlx_tb;
 
   // One access as the host makes it: request and fields held until reg_ack, released in the
   // following cycle. A reset of the port abandons the access.
-  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit done, input bit aligned = 0);
+  task automatic reg_host_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit done, input bit aligned);
     int waited;
     while (reg_busy)
       @(negedge reg_clk);
@@ -605,6 +598,38 @@ module sutton_rlx_tb;
     reg_busy = 0;
   endtask
 
+  // Every access goes through one host process, which keeps the generated model small.
+  bit request_pending;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  bit request_aligned;
+  logic [31:0] reply_data;
+  bit reply_done;
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      reg_host_access(request_write, request_address, request_data, reply_data, reply_done,
+                      request_aligned);
+      request_pending = 0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done, input bit aligned = 0);
+    while (request_pending)
+      @(negedge reg_clk);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_aligned = aligned;
+    request_pending = 1;
+    wait (!request_pending);
+    read_data = reply_data;
+    done = reply_done;
+  endtask
+
   task automatic reg_write_raw(logic [15:0] address, logic [31:0] data);
     logic [31:0] unused;
     bit done;
@@ -631,15 +656,11 @@ module sutton_rlx_tb;
   endtask
 
   task automatic check_registers(string where);
-    expect_register(ADDR_ID, where);
-    expect_register(ADDR_CONTROL, where);
-    expect_register(ADDR_STATUS, where);
-    expect_register(ADDR_VERTEX_BASE, where);
-    expect_register(ADDR_VERTEX_COUNT, where);
-    expect_register(ADDR_ROUND, where);
-    expect_register(ADDR_CHANGED_COUNT, where);
-    expect_register(ADDR_MISROUTED_COUNT, where);
-    expect_register(ADDR_DROPPED_COUNT, where);
+    logic [15:0] addresses [9] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_VERTEX_BASE,
+                                   ADDR_VERTEX_COUNT, ADDR_ROUND, ADDR_CHANGED_COUNT,
+                                   ADDR_MISROUTED_COUNT, ADDR_DROPPED_COUNT};
+    foreach (addresses[i])
+      expect_register(addresses[i], where);
   endtask
 
   task automatic clear_flags();
@@ -1189,12 +1210,12 @@ module sutton_rlx_tb;
       if (sutton_tb_pkg::init_write_count == writes_before) begin
         model.init_ignored();
       end else if (sutton_tb_pkg::init_write_count - writes_before >= 1024 &&
-                   sutton_tb_pkg::last_write_time < start_time) begin
+                   sutton_tb_pkg::last_init_write_time <= start_time) begin
         model.init_done();
       end else begin
         error($sformatf("INIT at start offset %0d: %0d SRAM writes, last at %0.3f, start at %0.3f",
                         offset, sutton_tb_pkg::init_write_count - writes_before,
-                        sutton_tb_pkg::last_write_time, start_time));
+                        sutton_tb_pkg::last_init_write_time, start_time));
       end
       foreach (marks[i])
         send(7 - i, owned(marks[i]), 200);
@@ -1388,7 +1409,7 @@ module sutton_rlx_tb;
         chaos_registers(12);
       join_any
       chaos = 0;
-      while (reg_busy)
+      while (reg_busy || request_pending)
         @(negedge reg_clk);
       lanes_flush();
       round_start_valid = 0;
@@ -1566,6 +1587,107 @@ module sutton_rlx_tb;
   endtask
 
   // RUN SELECTION
+  // Each test sits in its own process, so the simulator's C++ comes in pieces that compile
+  // quickly.
+  bit run_go;
+  bit run_done;
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "peak") begin
+      test_peak();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "latency") begin
+      test_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "hazards") begin
+      test_hazards();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "ownership") begin
+      test_ownership();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "frontier") begin
+      test_frontier();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "registers") begin
+      test_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "init") begin
+      test_init();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_port") begin
+      test_reset_port();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_transfer") begin
+      test_reset_transfer();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "random") begin
+      test_random();
+      run_done = 1;
+    end
+  end
+
   initial begin
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1592,21 +1714,14 @@ module sutton_rlx_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random32());
     $display("test %s seed %0d reg_clk phase %0.2f ns", test_name, seed, reg_phase_ns);
-    case (test_name)
-      "workload": test_workload();
-      "peak": test_peak();
-      "latency": test_latency();
-      "hazards": test_hazards();
-      "ownership": test_ownership();
-      "frontier": test_frontier();
-      "registers": test_registers();
-      "init": test_init();
-      "reset_core": test_reset_core();
-      "reset_port": test_reset_port();
-      "reset_transfer": test_reset_transfer();
-      "random": test_random();
-      default: error($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "peak", "latency", "hazards", "ownership", "frontier",
+                            "registers", "init", "reset_core", "reset_port", "reset_transfer",
+                            "random"})) begin
+      error($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    run_go = 1;
+    wait (run_done);
     wait_clk(10);
     $display("cycles %0d, lane transfers %0d", cycle, accepted_total);
     finish_run();

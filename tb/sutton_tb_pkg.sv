@@ -8,6 +8,7 @@ package sutton_tb_pkg;
   longint unsigned write_count;
   longint unsigned init_write_count;
   realtime last_write_time;
+  realtime last_init_write_time;
   logic [6:0] last_write_address;
   logic [63:0] last_write_data;
   logic [63:0] last_write_mask;
@@ -34,6 +35,7 @@ package sutton_tb_pkg;
     last_write_instance = id;
     if (mask == '1 && data == '1) begin
       init_write_count++;
+      last_init_write_time = $realtime;
       if (id < SRAM_COUNT)
         init_word_writes[id][address]++;
     end
