@@ -27,3 +27,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and are stitched after placement"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+[[fault]]
+name = "ready_without_reset"
+patch = "tests/faults/ready_without_reset.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "rotated_macro"
+build = "openroad -no_init -exit tests/cases/rotated_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL macro orientation"
+needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb"]
