@@ -275,3 +275,24 @@ one of the bank pipeline cycle by cycle, and one of the round, update and fronti
 top-level testbench is written from this specification and the interface note, and checks the
 design against the reference model. Its ``workload`` run measures the sustained throughput and
 gives the activity for power.
+
+The bank model (``model/bank.m``) holds one bank with two vertices sharing an SRAM word and a
+third in another word, distances 0 to 3, and up to four events a round at any spacing. It
+checks the final distances, the bitmap set requests, the order of writes, that no compare uses
+the undefined half of a colliding read, that a miss always finds a free entry, and that the
+bank drains. It leaves out the crossbar and merge stages, the scanner and INIT ports, clock
+gating, reset and distances wider than two bits. Its 2.5 million states take under a minute.
+
+The round model (``model/round.m``) holds two tiles, the sequencer, the router lanes and the
+edge fetcher, with INIT writes and core resets at any step. It checks that no update of a round
+is lost or applied in another round, that a round ends only after its frontier has reached the
+edge fetcher, and that nothing deadlocks. It fails when the edge fetcher sends derived updates
+before every tile has accepted the start, which is why the interface note requires it to wait.
+It leaves out distances and the bank pipeline, cycle timing inside a tile, the register path
+(an INIT write takes effect at some later edge) and the host's restart after a reset.
+
+Each counterexample met while the models were written is a directed case of the bench: the
+stored/best/dirty cases of the pending buffer in every relative cycle (run ``hazards``), an INIT
+write swept across the start transfer (run ``init``), updates offered around the start and end
+transfers (run ``ownership``), and a frontier lane held back at the end of DRAIN (run
+``frontier``).
