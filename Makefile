@@ -7,6 +7,8 @@ SIGNOFF_CONFIG := signoff/sutton_rlx.toml
 
 RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/base
 PLACED := $(RESULTS)/3_place.odb
+VIEWS := $(PROJECT)/build/views
+SIGNOFF_OUT := $(PROJECT)/build/signoff/full
 
 # Don't-use lists come from the generated set-up. The platform overwrites DONT_USE_CELLS,
 # so it goes on ORFS's command line.
@@ -18,6 +20,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	NUM_CORES=8
 
 dont_use = $$(sed -n 's/^$(1) = //p' $(TECH_DIR)/tech.mk)
+orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: tech synth floorplan place cts route final views signoff model bench early \
 	check-floorplan congestion ci clean-flow
@@ -48,11 +51,32 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" finish
 
-views: final
-	@echo "views: the hand-off views are not written by this flow yet" && false
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner, from the functional SDC without
+# set_driving_cell, because write_timing_model would count the port's driver into every arc.
+VIEW_SESSION = RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -exit -threads 8 flow/scripts/views.tcl
 
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/sutton_rlx.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/sutton_rlx.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/sutton_rlx.spef
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS)/func_view.sdc
+	VIEW=lef $(VIEW_SESSION)
+	VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/func_view.sdc \
+		VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION)
+	VIEW=liberty VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/func_view.sdc \
+		VIEW_LIBS="$(call orfs_value,FAST_LIB_FILES)" $(VIEW_SESSION)
+	for mode in func shift; do \
+		VIEW=sdc VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+			VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# SIGN-OFF
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
 # CHECKS
 check-floorplan:

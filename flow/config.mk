@@ -45,6 +45,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/report_place.tcl
 export PLACE_DENSITY = 0.60
@@ -52,3 +53,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
+
+# CLOCK TREE
+# The tree starts from the clock gates fixed at the core centre. Setup and hold are repaired
+# in the post-tree hook, after the constraints are read again with the built tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree_setup.tcl
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {$(TECH_CLOCK_CELLS)} \
+	-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+	-balance_levels -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree_repair.tcl
+export SUTTON_FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_layers.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/final_timing.tcl
+export SKIP_REPORT_METRICS = 1

@@ -48,3 +48,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - not routed
      - 9,121
      - flow-place.rst
+   * - place-4
+     - f3b64e8
+     - placement
+     - +33.5
+     - 0
+     - not run
+     - not run
+     - not routed
+     - 9,141
+     - flow-place.rst

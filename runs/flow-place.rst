@@ -91,8 +91,55 @@ placed design meets the -50 ps target. The next step is in the flow, not the RTL
 timing repair, so the 500 ps port budget and the 67 ps SE setup of SDFH leave room at the far
 banks. Global routing again showed no overflow (21% of all tracks, 544 mm of wire).
 
+Run 4: scan_en buffer tree
+--------------------------
+
+``flow/scripts/scan_enable_tree.tcl`` now runs before ``repair_design`` (``PRE_RESIZE_TCL``).
+It removes the 400 buffers that timing-driven global placement left on ``scan_en``, splits the
+10,787 enable pins by median into 512 groups of about 21, and drives them through three levels
+of eight buffers from the core centre (BUFx4f leaves, then BUFx6f, BUFx12f and a BUFx16f root).
+A BUFx16f at the pin drives the trunk up to the root. The tree's nets are marked do-not-touch,
+so repair can resize its buffers but not rebuild it. The ``scan_en`` pin moved to the centre of
+the south edge, under the root, and placement was rerun from pin placement::
+
+    scan_en: 10787 enable pins, 400 placement buffers removed
+    scan_en tree: 586 buffers, nets held from repair
+
+    setup WNS at SS      33.5 ps
+    setup TNS at SS       0.0 ps
+    SLVT cells              0 (0.0%, cap 25%)
+
+Every enable pin is now five buffers from the port. The slowest branch takes 274 ps from
+the pin to an SE pin (500 ps outside, 774 ps at the pin), which leaves 165 ps on the 1,000 ps
+bound to the ``reg_clk`` flops. The worst placed path is now the grant loop
+(``g_lane[0].u_ingress/head_valid`` through the crossbar to
+``g_lane[2].u_ingress/head_distance[23]``), and no ``scan_en`` path is among the worst
+twenty of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+   * - Setup WNS at SS (ps)
+     - -28.4
+     - +33.5
+   * - Setup TNS at SS (ps)
+     - -13,480
+     - 0
+   * - Cells
+     - 62,713
+     - 62,909
+   * - SLVT cells
+     - 70
+     - 0
+   * - Utilization
+     - 46.4%
+     - 46.5%
+
 What was not checked
 --------------------
 
-Clock tree, routing and hold repair were not run. The chain ends were kept off synchronizer
+Runs 1 to 3 reached no clock tree; run 4 continues in ``flow-route.rst``. The chain ends were kept off synchronizer
 first stages by the stitching script, but the floorplan check does not trace clock domains.

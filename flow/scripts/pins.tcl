@@ -10,6 +10,11 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set clock_x [expr {round(($die_width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.24}
 
+# SCAN ENABLE
+# scan_en enters at the centre of the south edge, under the core centre where its buffer
+# tree starts, so every branch of the tree is as long as its mirror image.
+place_pin -pin_name scan_en -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.24}
+
 # SIDES
 set_io_pin_constraint -region left:* -pin_names [get_ports {upd_valid* upd_ready* upd_vertex* upd_distance*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {front_valid* front_ready* front_vertex* front_distance*}]
