@@ -241,6 +241,8 @@ In the cycle after ``reg_ack`` the host either drops ``reg_req`` or presents its
 An access takes about four ``reg_clk`` cycles and three ``clk`` cycles, because the request and
 the acknowledge each cross a two-flop synchronizer. The registers live in the ``clk`` domain, so
 a register access is ordered against core events by the ``clk`` edge at which it takes effect.
+Reads and writes take the same path, so two requests raised at the same point of ``reg_clk``
+take effect at the same number of ``clk`` edges after it.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +334,7 @@ Where requests meet
      - The start wins, and the end then ends that round.
    * - ``round_end_valid`` during INIT
      - It waits, and is answered as an end without start when INIT is done.
-   * - A counter or STATUS read while the counter moves
+   * - A read of a counter, ROUND or STATUS at the edge at which it changes
      - Returns the value before that edge. The order is free.
    * - CONTROL.CLEAR at the edge of a counted event
      - The register clears, and the event of that edge is lost from the count.

@@ -9,6 +9,9 @@ module sutton_rlx_tb;
   localparam int ROUND_TIMEOUT = 40000;     // clk cycles for one round end
   localparam int CORE_RESET_CYCLES = 8;
   localparam int PORT_RESET_CYCLES = 4;
+  localparam int WRITE_EDGE = 8;            // SRAM write of an uncontended update
+  localparam int TRANSFER_CYCLES = 64;      // clk cycles of a register access and its release
+  localparam int ROUND_STEPS = 32;          // round end offsets against a ROUND access
 
   string test_name;
   int unsigned seed;
@@ -855,7 +858,9 @@ module sutton_rlx_tb;
           break;
         end
       end
-      latency = int'((sutton_tb_pkg::last_write_time - latency_transfer_time) / period_ns + 0.5);
+      // Rounded once. A cast to int rounds by itself, so a cast after adding a half counted
+      // one cycle too many.
+      latency = $rtoi((sutton_tb_pkg::last_write_time - latency_transfer_time) / period_ns + 0.5);
       if (first < 0)
         first = latency;
       if (latency > worst)
@@ -877,50 +882,73 @@ module sutton_rlx_tb;
     if (sutton_tb_pkg::write_count != writes_before)
       error("an update that is not lower wrote the SRAM");
     finish_traffic_round("latency");
+
+    // Last transfers of a round into an empty pipeline: the update becomes valid 0 to 3 cycles
+    // after round_end_valid. Those that complete while upd_ready is still high must be applied
+    // and sent in the frontier, the later ones are dropped in IDLE.
+    for (int delay = 0; delay < 4; delay++) begin
+      start_round();
+      wait_clk(20);
+      @(posedge clk);
+      send(delay, owned(600 + 9 * delay), 32'h40 + delay, delay);
+      end_round();
+      wait_lanes_idle();
+      wait_clk(10);
+      check_registers($sformatf("update %0d cycles after round_end_valid", delay));
+    end
+
     $display("FIGURE ingress_to_write_cycles %0d", first);
     if (worst > 10)
       error($sformatf("ingress to write %0d cycles, limit 10", worst));
-    if (worst != first)
-      note($sformatf("lane latencies differ: first %0d, worst %0d", first, worst));
+    if (first != WRITE_EDGE || worst != WRITE_EDGE)
+      error($sformatf("ingress to write %0d to %0d cycles, the pipeline writes at edge %0d", first,
+                      worst, WRITE_EDGE));
   endtask
 
   // HAZARDS
   // Pending-buffer cases: a stored distance, then 10 and then 7 in relative cycles 0 to 5, on
-  // one lane and on two lanes.
+  // one lane and on two lanes. Every case runs in every bank, one bank at a time, so that it
+  // meets entry 0 of each pending buffer.
   task automatic test_hazards();
     int cases [$];
     int local_index;
     int gap;
+    int stored;
     int hot [$];
+    int wide [$];
+    logic [31:0] pattern;
     setup(32'h0000_8000);
 
     // Stored distances
-    local_index = 3;
     start_round();
-    for (int stored = 0; stored < 3; stored++)
-      for (int gap_index = 0; gap_index < 6; gap_index++)
-        for (int variant = 0; variant < 2; variant++) begin
-          cases.push_back(local_index);
-          send(0, owned(local_index), stored == 0 ? 5 : stored == 1 ? 8 : 12, 1);
-          local_index += 29;
-        end
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 36; i++) begin
+        local_index = 8 * i + bank;
+        stored = i / 12;
+        cases.push_back(local_index);
+        send((bank + i) % 8, owned(local_index), stored == 0 ? 5 : stored == 1 ? 8 : 12, 1);
+      end
     finish_traffic_round("hazard set-up");
 
     // 10 then 7 (then 3 for the third group)
     start_round();
-    foreach (cases[i]) begin
+    foreach (cases[c]) begin
+      int i;
+      int bank;
+      i = c % 36;
+      bank = c / 36;
       gap = (i / 2) % 6;
       wait_lanes_idle();
       wait_clk(12);
       if (i % 2 == 0 && gap > 0) begin
-        send(1, owned(cases[i]), 10);
-        send(1, owned(cases[i]), 7, gap - 1);
+        send((bank + 1) % 8, owned(cases[c]), 10);
+        send((bank + 1) % 8, owned(cases[c]), 7, gap - 1);
       end else begin
-        send(2, owned(cases[i]), 10);
-        send(6, owned(cases[i]), 7, gap);
+        send((bank + 2) % 8, owned(cases[c]), 10);
+        send((bank + 6) % 8, owned(cases[c]), 7, gap);
       end
       if (i >= 24)
-        send(4, owned(cases[i]), 3, (gap + 1) % 4);
+        send((bank + 4) % 8, owned(cases[c]), 3, (gap + 1) % 4);
     end
     finish_traffic_round("hazard 10 then 7");
     probe_round(cases, "hazard probe");
@@ -974,6 +1002,20 @@ module sutton_rlx_tb;
       finish_traffic_round($sformatf("hot set round %0d", round));
     end
     probe_round(hot, "hot set probe");
+
+    // Wide distances: each bit alone and each bit alone clear, in every bank, from a fresh INIT
+    run_init("wide distance INIT");
+    start_round();
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      for (int inverted = 0; inverted < 2; inverted++)
+        for (int bank = 0; bank < 8; bank++) begin
+          local_index = 8 * (2 * bit_index + inverted) + bank;
+          pattern = 32'd1 << bit_index;
+          wide.push_back(local_index);
+          send(random_below(8), owned(local_index), inverted ? ~pattern : pattern);
+        end
+    finish_traffic_round("wide distances");
+    probe_round(wide, "wide distance probe");
   endtask
 
   // OWNERSHIP AND UPDATES IN IDLE
@@ -1156,25 +1198,75 @@ module sutton_rlx_tb;
     clear_flags();
     check_registers("after CLEAR");
 
-    // ROUND written while a round ends: either value is kept or it is incremented once
-    for (int offset = 0; offset < 12; offset++) begin
+    // STATUS in FLUSH: a backlog of distinct vertices in one bank keeps the tile in FLUSH for
+    // about 30 cycles, and the read is made at once
+    start_round();
+    for (int i = 0; i < 200; i++)
+      send(i % 8, owned(8 * random_below(ROWS) + 3), random_distance());
+    wait_lanes_idle();
+    fork
+      end_round();
+      begin
+        bit done;
+        reg_access(1'b0, ADDR_STATUS, 32'd0, value, done, 1);
+        if (value != model.status(PHASE_FLUSH))
+          error($sformatf("STATUS %08h in FLUSH, model %08h", value, model.status(PHASE_FLUSH)));
+      end
+    join
+    check_registers("after FLUSH");
+
+    // ROUND accessed while a round ends, the end moving one clk cycle per step against a fixed
+    // access. A read returns the old value when it takes effect at or before the completion
+    // edge, so the write of the next step is incremented exactly when that read was old.
+    begin
+      bit read_old [ROUND_STEPS];
+      bit seen_old;
+      bit seen_new;
+      logic [31:0] base;
       logic [31:0] written;
-      start_round();
-      send(0, owned(offset), 3);
-      wait_lanes_idle();
-      written = 32'h1000 * (offset + 1);
-      fork
-        end_round();
-        begin
-          wait_clk(offset);
-          reg_write_raw(ADDR_ROUND, written);
+      seen_old = 0;
+      seen_new = 0;
+      for (int step = 0; step < ROUND_STEPS; step++) begin
+        for (int write = 0; write < 2; write++) begin
+          bit done;
+          base = 32'h100 * (step + 1);
+          written = 32'h0A00_0000 + 32'h100 * step;
+          reg_write_model(ADDR_ROUND, base);
+          start_round();
+          wait_clk(10);
+          @(negedge reg_clk);
+          fork
+            begin
+              wait_clk(step);
+              end_round();
+            end
+            begin
+              wait_reg_clk(2);
+              reg_access(write == 1, ADDR_ROUND, written, value, done, 1);
+            end
+          join
+          if (write == 0) begin
+            if (value != base && value != base + 1)
+              error($sformatf("ROUND read %08h at a round end, before %08h", value, base));
+            read_old[step] = value == base;
+            seen_old |= read_old[step];
+            seen_new |= !read_old[step];
+            model.round = base + 1;
+          end else begin
+            reg_read(ADDR_ROUND, value);
+            if (step > 0 && read_old[step - 1] && value != written + 1)
+              error($sformatf("ROUND %08h after writing %08h before a round end (step %0d)",
+                              value, written, step));
+            if (step > 0 && !read_old[step - 1] && value != written)
+              error($sformatf("ROUND %08h after writing %08h at or after a round end (step %0d)",
+                              value, written, step));
+            model.round = value;
+          end
+          check_registers("ROUND access at round end");
         end
-      join
-      reg_read(ADDR_ROUND, value);
-      if (value != written && value != written + 1)
-        error($sformatf("ROUND %08h after writing %08h at a round end", value, written));
-      model.round = value;
-      check_registers("ROUND write at round end");
+      end
+      if (!seen_old || !seen_new)
+        error("ROUND accesses did not reach both sides of the round end");
     end
   endtask
 
@@ -1449,8 +1541,9 @@ module sutton_rlx_tb;
     realtime ack_time;
     setup();
 
-    // Core reset in each clk cycle of a write and of a read
-    for (int offset = 0; offset < 56; offset++) begin
+    // Core reset in each clk cycle of a write and of a read, from the request to past the
+    // acknowledge
+    for (int offset = 0; offset < 2 * TRANSFER_CYCLES; offset++) begin
       bit write;
       write = offset % 2 == 0;
       previous = 32'h0012_3000 + 32'h800 * offset;
@@ -1464,7 +1557,7 @@ module sutton_rlx_tb;
         begin
           while (!reg_req)
             @(negedge clk);
-          wait_clk(offset / 2 + (offset % 2) * 28);
+          wait_clk(offset / 2);
           core_reset();
           if (offset % 4 == 1)
             send(offset % 8, owned(offset), 4);
