@@ -102,6 +102,26 @@ run that covers it. The specification in this folder carries every fix.
      - The start wins. The INIT is ignored and sets STATUS bit 7.
      - Round Murphi model, bench run ``init`` (write before, at and after the start edge).
 
+Work on the RTL and its tests found one more fault, listed here and still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Only the entries of the events in B2 and B3 are live, so at most two are live when a miss
+       allocates, and the lowest free entry is always 0, 1 or 2. Entry 3 of every pending
+       buffer is never allocated, so its 48 flops and its compare logic serve no function.
+     - low
+     - Open. Three entries would do, which changes the plan's four-entry buffer and needs the
+       same review before the RTL changes.
+     - Mutants on entry 3 survive every bench run (``entry_best[3]``, ``live[3]``).
+
 The review also recomputed the synthesized area. About 9,000 scan flops put it near 6,400 um2
 and the core near 136 um on a side. The core is set from the first synthesis, so only the
 estimate changed.

@@ -296,3 +296,9 @@ stored/best/dirty cases of the pending buffer in every relative cycle (run ``haz
 write swept across the start transfer (run ``init``), updates offered around the start and end
 transfers (run ``ownership``), and a frontier lane held back at the end of DRAIN (run
 ``frontier``).
+
+Four mutants of the sign-off draw survive the bench, and none can be shown at the ports. Two sit
+on pending-buffer entry 3, which is never allocated (design review row B1). One removes the
+reset of the dropped flag's sum register, which the flag's own reset overwrites from the second
+reset cycle on, well inside the minimum of eight. One holds a bitmap slice's clock gate open,
+which changes only power: a slice with its enable low has nothing to set or clear.
