@@ -116,7 +116,8 @@ Work on the RTL and its tests found one more fault, listed here and still open.
    * - B1
      - Only the entries of the events in B2 and B3 are live, so at most two are live when a miss
        allocates, and the lowest free entry is always 0, 1 or 2. Entry 3 of every pending
-       buffer is never allocated, so its 48 flops and its compare logic serve no function.
+       buffer is never allocated, so its 73 flops (vertex, best,
+       stored and dirty) and its compare logic serve no function.
      - low
      - Open. Three entries would do, which changes the plan's four-entry buffer and needs the
        same review before the RTL changes.

@@ -139,3 +139,21 @@ on the SRAM write data of bank 4). ASAP7 has no antenna rules, and the check fou
     [INFO ANT-0001] Found 0 pin violations.
 
 With no overflow and setup met, detailed routing was started.
+
+Detailed route
+--------------
+
+Detailed routing took 24 minutes on 8 threads (12.8 GB peak) and converged to no violations::
+
+    [INFO DRT-0199]   Number of violations = 23381.
+    [INFO DRT-0199]   Number of violations = 3702.
+    [INFO DRT-0199]   Number of violations = 2715.
+    [INFO DRT-0199]   Number of violations = 54.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 453002 um.
+    Design area 12421 um^2 51% utilization.
+
+Wire by layer: M2 89.7 mm, M3 166.3 mm, M4 119.7 mm, M5 57.3 mm, M6 19.0 mm, M7 1.0 mm, and
+nothing above M7. 793,249 vias.
