@@ -107,3 +107,40 @@ model:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# OWN CHECKS
+# Each prints one PASS or FAIL line with its figure. They read the final database unless
+# CHECK_DB names another.
+CHECK_DB ?= $(RESULTS)/6_final.odb
+SLOW_SPEF ?=
+TYPICAL_SPEF ?=
+
+.PHONY: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table checks
+
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-netlist:
+	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v
+
+check-cells:
+	ODB_FILE=$(CHECK_DB) REPORT_FILE=build/checks/cell_report.rpt \
+		openroad -no_init -exit -threads 4 scripts/cell_report.tcl
+
+check-clock:
+	ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) REPORT_FILE=build/checks/clock_report.rpt \
+		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
+
+scan-shift:
+	scripts/scan_shift $(CHECK_DB)
+
+idle-power:
+	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
+
+rc-fit:
+	scripts/rc_fit --routed $(RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb --table flow/layer_rc.tcl
+
+margin-table:
+	scripts/margin_table $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
+
+checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table
