@@ -28,6 +28,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops and are stitched after placement"
 
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_regs.acknowledge_level"]
+reason = "the four-phase register handshake: each level crosses through a two-flop sutton_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_data", "u_reg_port.request_write"]
+reason = "held stable by the front end while its request level is high; the core reads them only once the synchronized level has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held by the core while its acknowledge level is high; the front end captures it only once the synchronized level has risen"
+
 # FAULTS OF THE PROJECT'S OWN CHECKS
 [[fault]]
 name = "ready_without_reset"
@@ -40,4 +57,4 @@ name = "rotated_macro"
 build = "openroad -no_init -exit tests/cases/rotated_macro.tcl"
 command = "make check-floorplan"
 says = "FAIL macro orientation"
-needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb"]
+needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb", "build/flow/results/asap7/sutton_rlx/base/2_floorplan.odb"]

@@ -6,40 +6,48 @@ distance of each vertex in eight 128x64 two-port SRAMs, and at every round barri
 vertices whose distance fell on four frontier lanes on its east edge. It is built in ASAP7 for a
 1.0 GHz core clock with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/place-3.png)
+![Routed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-1.png)
 
-**Status: not signed off.** The RTL, testbench and models are complete, the flow is closed
-through placement, and the first clock tree and routing are under way. No whole `signoff` run
-has been made yet. Each figure below names the run and the commit that made it.
+**Status: not signed off.** The design is routed to GDS (run route-1) and one whole `signoff`
+run has been made on it. That run failed on static IR drop, clock slew and port-register skew,
+setup on the scan enable into the `reg_clk` flops, exception reasons, one own-check fault and
+the record, and passed every other check. Each figure below names the run that made it.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload` |
-| Peak updates per cycle | at least 8.0 | 8.0 | bench `peak` |
-| Ingress to SRAM write | at most 10 cycles | 8 | bench `latency`, the commit that adds this line |
-| Setup at SS, 5% OCV, 30 ps uncertainty, after placement | WNS no worse than -50 ps | +33.5 ps | place-4 (runs/flow-place.rst), f3b64e8 |
-| Utilization at floorplan | 47% | 47.00% (157.5 x 155.5 um core) | place-3, f3b64e8 |
-| SLVT share of cells | at most 25% | 0.11% after placement | place-3, f3b64e8 |
-| Placed cells | about 50,000 | 64,925 synthesized, 62,909 placed | runs/synth-1.rst, place-4 |
-| Skew, insertion delay | 80 ps, 350 ps | 138 ps, 397 ps (first tree, estimated wires) | cts-5 (runs/flow-route.rst) |
-| Idle standard-cell power | at most 15% of full load | 1.56% (placed, ideal clocks, estimate) | scripts/idle_power on place-3 |
-| Static IR drop | at most 3% per rail | open | |
-| Hold at FF | no violation | open | |
+| Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload`, commit b142d59 |
+| Peak updates per cycle | at least 8.0 | 8.0 | bench `peak`, b142d59 |
+| Ingress to SRAM write, no contention | at most 10 cycles | 8 | bench `latency`, b142d59 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +11.5 ps in the flow; -101 ps in sign-off on `scan_en` into the `reg_clk` flops | route-1 |
+| Hold at FF | no violation | +5.0 ps in the flow, met in sign-off | route-1 |
+| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 132 ps, 385 ps (missed) | route-1, `make check-clock` |
+| SLVT share of cells | at most 25% | 0.05% | route-1, `make check-cells` |
+| Static IR drop per rail | at most 3% | VDD 3.92%, VSS 3.21% (missed) | route-1, sign-off |
+| Idle standard-cell power | at most 15% of full load | 1.56% (placed, ideal clocks) | place-3, `make idle-power` |
+| Utilization at floorplan | 47% | 47.00% on a 157.5 x 155.5 um core (1.01:1) | place-3 |
+| Cells | about 50,000 | 64,925 synthesized, 76,091 routed | runs/synth-1.rst, route-1 |
+| Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
+| RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59 |
+
+Routing, antennas, DRC, LVS, equivalence, gate-level simulation, structure, crossings, power
+and parasitics passed in the whole run of route-1. The runs and their records are in `runs/`.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` on the sources (lock, design, bench, mutants), the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | Flow stages into `build/flow/` |
+| `make ci` | The test command: `signoff` on the sources (lock, design, bench, mutants), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
+| `make signoff` | The flow to GDS, then the whole `signoff` run |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC into `build/views/` |
+| `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
-| `make xcheck` | Four-state simulation after reset (Icarus) |
 
 The tools the project needs are on the machine's path: OpenROAD-flow-scripts in `$FLOW_HOME`
-with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which
-is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the `signoff`
+command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
 
 ## Layout of the repository
 
@@ -57,4 +65,10 @@ is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
 
 ## Open
 
-Every open item stands in `signoff/pending`.
+Every miss stands in `signoff/pending` with its figure. Besides those:
+
+- The RTL is not frozen yet. Pending-buffer entry 3 is never allocated (design review row B1),
+  and removing it changes the plan's four-entry buffer.
+- The RC fit and the margin table are written but not yet run on this block.
+- The clock tree adds 12,009 hold buffers, mostly on scan inputs, because chains are stitched
+  across gated branches.
