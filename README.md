@@ -25,7 +25,8 @@ the record, and passed every other check. Each figure below names the run that m
 | Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 132 ps, 385 ps (missed) | route-1, `make check-clock` |
 | SLVT share of cells | at most 25% | 0.05% | route-1, `make check-cells` |
 | Static IR drop per rail | at most 3% | VDD 3.92%, VSS 3.21% (missed) | route-1, sign-off |
-| Idle standard-cell power | at most 15% of full load | 1.56% (placed, ideal clocks) | place-3, `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 2.49% (0.761 of 30.57 mW) | route-1, `make idle-power` |
+| Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87 | route-1, `make scan-shift` |
 | Utilization at floorplan | 47% | 47.00% on a 157.5 x 155.5 um core (1.01:1) | place-3 |
 | Cells | about 50,000 | 64,925 synthesized, 76,091 routed | runs/synth-1.rst, route-1 |
 | Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
