@@ -75,8 +75,11 @@ views: final
 	ls -l $(VIEWS)
 
 # SIGN-OFF
+# The own checks run after the command, each to its own PASS or FAIL line, and all run even
+# when one fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+	$(MAKE) -k checks
 
 # CHECKS
 check-floorplan:

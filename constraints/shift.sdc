@@ -49,7 +49,9 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # CLOCK CROSSINGS
 # The chains never cross clocks. The functional crossings keep the bound of the functional
 # mode, one core period through the synchronizers and the handshake data, with no hold check.
+# The request level and its address and write data, bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The acknowledge level and the read data, bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold between asynchronous clocks has no fixed phase to be checked against.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -58,3 +58,33 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - not routed
      - 9,141
      - flow-place.rst
+   * - cts-3
+     - f3b64e8
+     - clock tree, stopped in repair
+     - -103.1
+     - -9.12
+     - not run
+     - not run
+     - not routed
+     - not measured
+     - flow-route.rst
+   * - cts-5
+     - f3b64e8
+     - clock tree
+     - -9.2
+     - -0.09
+     - -8.6
+     - not run
+     - not routed
+     - 10,135
+     - flow-route.rst
+   * - route-1
+     - f3b64e8
+     - GDS
+     - +11.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,174
+     - flow-route.rst

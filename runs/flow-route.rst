@@ -19,7 +19,8 @@ The tree is built by ``clock_tree_synthesis`` under our own settings and two hoo
 - ``CTS_ARGS``: BUFx12 root, BUFx4/8/12 LVT, sink clusters of 24 within 40 um, levels balanced
   across the gated branches, no non-default rule.
 - ``flow/scripts/clock_tree_repair.tcl`` (``POST_CTS_TCL``, with ``SKIP_CTS_REPAIR_TIMING``)
-  hangs each SRAM clock pin on the nearest leaf buffer below its own bank gate, sets
+  hangs each SRAM clock pin on the net of the nearest leaf buffer below its own bank gate
+  (route-1; the sign-off section below gives the change that followed), sets
   ``::clock_tree_built``, sources ``constraints/func.sdc`` again (path in
   ``SUTTON_FUNC_SDC``), repairs setup and hold at the slow and fast corners with a 20 ps hold
   margin, and runs detailed placement.
@@ -41,11 +42,24 @@ while the 1,000 ps crossing bound to ``reg_clk`` ignores only the capture latenc
 outside + 274 ps of tree + 60 ps of SE setup cannot fit, and repair stalled. The run was
 stopped.
 
-``scan_en`` is held low in functional mode, and sign-off holds it there by case analysis. The
-flow leaves it free only so that the shift paths get hold repair. The post-tree hook now cuts
-setup from ``scan_en`` to ``reg_clk`` (``set_false_path -setup``, with its reason beside it).
-The exception lives in the flow hook, not in ``constraints/func.sdc``, so sign-off never sees
-it.
+For cts-4 to route-1 the post-tree hook cut setup from ``scan_en`` to ``reg_clk``, on the
+belief that sign-off holds ``scan_en`` low in functional mode. It does not. The first sign-off
+run timed those paths and failed them::
+
+    fail setup/func/SS: -0.10122 ns (at least 0), scan_en to u_reg_port/request_address[7]$_DFFE_PP_/SE;
+    87 of 33491 endpoints miss, by 8.494 ns in all
+
+The hook's exception is gone. A first change to ``constraints/func.sdc`` timed ``scan_en``
+against both clocks and cut the core-clock view of its paths to ``reg_clk`` with a setup
+false path. Sign-off then met every slack item but failed the crossing bound::
+
+    fail crossings/func: clk to reg_clk: no bound on the paths to
+    u_reg_port/acknowledge_synchronizer/data_out$_DFF_P_/SE, ... and 85 more
+
+``scan_en`` is now timed against ``reg_clk`` alone, within the same 500 ps, and reaches the
+``clk`` flops and clock gates through the 1,000 ps crossing bound from ``reg_clk``. That bound
+counts from ``reg_clk``'s mean arrival (about 70 ps), so the tree fits it, and no exception is
+added. The routed database was not rebuilt for this change.
 
 cts-4 and cts-5
 ---------------
@@ -61,7 +75,7 @@ are caught, so a failed report cannot lose the database. cts-5 is the same run::
 
 Setup met after repair (+2.0 ps, on a clock gate's SE). Detailed placement then left -9.2 ps on
 ``g_bank_gate[5].u_gate/u_icg/SE``. Hold at FF ended at -8.6 ps on two SI pins of
-``g_bank[4].u_bank``, inside the 20 ps margin that repair aimed at.
+``g_bank[4].u_bank`` after detailed placement. Repair at global route cleared both.
 
 Nearly all hold endpoints are SI pins. The chains are stitched by location across the gated
 branches, so consecutive flops often sit on different subtrees, and the QN to SI hop has no
@@ -157,3 +171,154 @@ Detailed routing took 24 minutes on 8 threads (12.8 GB peak) and converged to no
 
 Wire by layer: M2 89.7 mm, M3 166.3 mm, M4 119.7 mm, M5 57.3 mm, M6 19.0 mm, M7 1.0 mm, and
 nothing above M7. 793,249 vias.
+
+Final report and GDS
+--------------------
+
+Fill, the final report and the GDS followed. ``flow/scripts/final_layers.tcl`` gives M8 and M9
+the extraction rules' resistance, so the drop analysis no longer stops with PSM-0021.
+``flow/scripts/final_timing.tcl`` reads the extracted SPEF once for each corner and writes
+``final_summary.rpt``::
+
+    setup at SS  WNS     11.5 ps  TNS        0.0 ps
+    setup at FF  WNS    193.5 ps  TNS        0.0 ps
+    hold at SS   WNS     34.5 ps  TNS        0.0 ps
+    hold at FF   WNS      5.0 ps  TNS        0.0 ps
+    cells           76091
+    SLVT cells         40 (0.1%, cap 25%)
+    utilization      50.7%
+
+The flow's own drop analysis (stock power estimate, slow corner, every M9 strap a source) read
+3.44% on VDD and 2.87% on VSS against the 3% target. The GDS merged with the SRAM left empty
+(``GDS_ALLOW_EMPTY = fake.*``)::
+
+    [WARNING] LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+    [INFO] No orphan cells in the final layout
+
+Clock latency at SS from the routed tree (``report_clock_latency``, rise)::
+
+      223.3         network latency u_regs/request_synchronizer/first_stage$_DFF_P_/CLK
+              385.1 network latency g_bank[2].u_bank/u_sram/u_macro/rclk
+    ---------------
+      223.3   385.1 latency
+              161.9 skew
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree (cts-5)
+     - Global route
+     - Routed (route-1)
+   * - Setup WNS at SS (ps)
+     - -9.2
+     - +0.4
+     - +11.5
+   * - Hold WNS at FF (ps)
+     - -8.6
+     - met with 20 ps margin
+     - +5.0
+   * - Cells with taps, without fill
+     - 80,031
+     - 80,563
+     - 80,563
+   * - Cell area with taps (um2)
+     - 10,135
+     - 10,174
+     - 10,174
+   * - Overflow
+     - not run
+     - 0
+     - 0
+   * - DRC markers
+     - not routed
+     - not routed
+     - 0
+
+What failed or was not checked
+------------------------------
+
+- Clock skew (162 ps) and insertion delay (385 ps rise, 396 ps fall) miss the 80 ps and
+  350 ps targets. The causes and the next changes are under cts-5 above.
+- The flow's drop estimate (3.44%) is over the 3% target. Sign-off's own drop check, with the
+  workload's activity and 5 mW a SRAM, was not read here.
+- The flow's figures were taken with the hook's ``scan_en`` exception. Sign-off's first run
+  on route-1 (below) read the ``constraints/func.sdc`` of that time.
+- 12,541 hold buffers (12,009 after the tree, 532 at global route) are mostly on the scan
+  chains.
+
+Sign-off of route-1
+-------------------
+
+``make signoff`` (``signoff run signoff/sutton_rlx.toml -j 8 --out build/signoff/full``, made
+with ``-o final`` so that the routed database was not rebuilt) took 19 minutes::
+
+    SIGNOFF FAIL sutton_rlx (not signed off): 9 passed; failed: gatesim, equiv, rtl, structure,
+    placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, electrical,
+    exceptions; open: crossings, ir, slack, clocks, faults, record
+
+Fifteen of the sixteen failed checks fail only on ``nothing fails under the pending row
+sutton_rlx:CHECK: remove the row``: their own items passed on this layout (routing, DRC, LVS,
+equivalence, gate simulation, antenna and the rest). Hold at FF read +5.0 ps, as in the flow.
+What is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off's line
+     - Cause and action
+   * - exceptions
+     - 2 of 9 exceptions have no reason: set_max_delay at constraints/func.sdc:74, 75
+     - Each crossing bound now has a comment of its own, in both mode SDCs.
+   * - slack
+     - setup/func/SS -101 ps, scan_en to u_reg_port/request_address[7]/SE, 87 endpoints
+     - The flow-only exception described under cts-3. ``scan_en`` is now timed against
+       ``reg_clk`` in ``constraints/func.sdc``.
+   * - clocks
+     - slew/func/TT and slew/shift/TT 152.5 ps (at most 60), 192 of 10,765 pins
+     - Each SRAM's two 25 fF clock pins hang on a BUFx8 leaf with 24 registers (eight leaves
+       of 24 registers, so 192 pins). The post-tree hook now gives each SRAM a BUFx12 of its
+       own beside its pins, driven from the leaf's input net.
+   * - clocks
+     - port_skew/func/SS/clk 50.2 ps (at most 50), u_regs/request_synchronizer/first_stage
+     - The ungated register block is 50 to 60 ps early. Not fixed yet.
+   * - ir
+     - drop/VDD 3.92%, drop/VSS 3.21% (at most 3), at the SRAM of bank 0
+     - Not fixed yet. The drop sits at the SRAM's M4 supply bars under the M5 macro straps.
+   * - crossings
+     - 2990 crossings with no [[crossing]] entry
+     - The sign-off configuration has no [[crossing]] entries for the register port yet.
+   * - faults
+     - rotated_macro: check_floorplan.tcl, 43 basic_ios::clear: iostream error
+     - The fault run's copy of the project leaves out built files over 1 MB, and the check
+       reads ``2_floorplan.odb``. The configuration must list it under ``needs``.
+
+The fixes to ``constraints/`` were checked by sign-off on the same layout
+(``signoff run signoff/sutton_rlx.toml --only timing -j 8 --out build/signoff/timing``).
+Every slack, crossing-bound, exception, SDC, corner, parasitics and electrical item passed,
+and so did port skew, whose mean moved with ``scan_en``. Only the clock slew stays::
+
+    OPEN  clocks       14 of 16 items passed, 677 s
+            fail slew/func/TT: 152.51 ps (at most 60), g_bank[2].u_bank/entry_best[3][22]$_DFFE_PP_/CLK; 192 of 10765 pins over
+    PASS  constrained  19 of 19 items passed, 677 s
+    PASS  sdc          23 of 23 items passed, 678 s
+    figures: period_ns=1 setup_slack_ns=0.006611 hold_slack_ns=0.005047 timed_endpoints=56833 exceptions=9 excepted_endpoints=22200
+
+The remaining failures of that run (slack, exceptions) are again only pending rows with
+nothing under them. The ``reg_clk`` to ``clk`` bound now covers the ``scan_en`` paths too, so
+22,200 endpoints lie under an exception, against 974 before.
+
+The SRAM clock buffer was tried on the tree of cts-5 alone (placement and connections). It
+has not been through a routed run.
+
+Hand-off views
+--------------
+
+``make views`` (with ``-o final``) wrote under ``build/views/``: the GDS, the final netlist and
+SPEF (copies of the flow's), a LEF abstract, Liberty at the slow and the fast corner, and the
+SDC of each mode as read on the routed database. Each Liberty view was written in a session
+with one corner loaded, from a copy of ``constraints/func.sdc`` without ``set_driving_cell``.
+The clock-to-output of ``upd_ready[0]`` is 407 ps in the slow view and 234 ps in the fast
+one at the smallest load, so the corners did not mix. The views were not read back by any
+tool.

@@ -1,8 +1,10 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each pin joins the output net of the leaf buffer nearest to it below its own clock gate,
-# so the SRAM is clocked with the registers that feed and read it.
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the same net as the
+# nearest leaf buffer below its bank gate, so it is clocked at the depth of the registers
+# that feed and read it. Hung on the leaf itself, its two 25 fF pins took that leaf's
+# registers to 152 ps of clock slew against the 60 ps limit.
 proc leaf_nets {net} {
   set leaves {}
   set drives_sink 0
@@ -36,10 +38,29 @@ proc net_driver {net} {
   return NULL
 }
 
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend sram_pins $inst_name [list $pin $net_name]
+}
+set index 0
+dict for {inst_name pins} $sram_pins {
+  set macro [$block findInst $inst_name]
+  set net_name [lindex $pins 0 1]
+  set iterms {}
+  set x 0
+  set y 0
+  foreach entry $pins {
+    set iterm [$macro findITerm [lindex $entry 0]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    lappend iterms $iterm
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+
   set best ""
   set best_distance 0
   foreach leaf [leaf_nets [$block findNet $net_name]] {
@@ -50,9 +71,22 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[[net_driver $best] findITerm A] getNet]
+
+  # The pins are on the macro's edge, so the buffer starts there and detailed placement
+  # moves it to the nearest free site.
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked by %s from %s" $inst_name [$buffer getName] [$parent getName]]
+  incr index
 }
 
 # CONSTRAINTS WITH THE TREE
@@ -61,11 +95,6 @@ set ::clock_tree_built 1
 source $::env(SUTTON_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en is held low in functional mode and is left free in the flow only, so that the shift
-# paths get hold repair. Its branch to the reg_clk chain has no functional timing, and the
-# crossing bound, counted from the core clock's mean arrival at the port, is shorter than the
-# trip from the south edge to the register port's flops at the north edge.
-set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 estimate_parasitics -placement
 
 # REPAIR AT SS AND FF
