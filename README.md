@@ -11,7 +11,9 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 **Status: not signed off.** The design is routed to GDS (run route-1) and one whole `signoff`
 run has been made on it. That run failed on static IR drop, clock slew and port-register skew,
 setup on the scan enable into the `reg_clk` flops, exception reasons, one own-check fault and
-the record, and passed every other check. Each figure below names the run that made it.
+the record, and passed every other check. With the constraints of commit 237cdde, a sign-off
+timing run on the same layout passes setup and hold in both modes at both corners and leaves
+clock slew open. Each figure below names the run that made it.
 
 ## Targets and results
 
@@ -20,8 +22,8 @@ the record, and passed every other check. Each figure below names the run that m
 | Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload`, commit b142d59 |
 | Peak updates per cycle | at least 8.0 | 8.0 | bench `peak`, b142d59 |
 | Ingress to SRAM write, no contention | at most 10 cycles | 8 | bench `latency`, b142d59 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +11.5 ps in the flow; -101 ps in sign-off on `scan_en` into the `reg_clk` flops | route-1 |
-| Hold at FF | no violation | +5.0 ps in the flow, met in sign-off | route-1 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +11.5 ps in the flow, met in sign-off timing | route-1, 237cdde |
+| Hold at FF | no violation | +5.0 ps in the flow, met in sign-off timing | route-1, 237cdde |
 | Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 132 ps, 385 ps (missed) | route-1, `make check-clock` |
 | SLVT share of cells | at most 25% | 0.05% | route-1, `make check-cells` |
 | Static IR drop per rail | at most 3% | VDD 3.92%, VSS 3.21% (missed) | route-1, sign-off |
