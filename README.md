@@ -34,8 +34,9 @@ clock slew open. Each figure below names the run that made it.
 | Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
 | RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59 |
 
-Routing, antennas, DRC, LVS, equivalence, gate-level simulation, structure, crossings, power
-and parasitics passed in the whole run of route-1. The runs and their records are in `runs/`.
+Routing, antennas, DRC, LVS, equivalence, gate-level simulation, structure, power and
+parasitics passed in the whole run of route-1. Crossings passed once the register handshake's
+entries were added (commit 65b8aa1). The runs and their records are in `runs/`.
 
 ## Using it
 
