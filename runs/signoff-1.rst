@@ -4,8 +4,8 @@ Whole sign-off runs on route-1
 Two whole runs of ``signoff run signoff/sutton_rlx.toml`` judged the routed layout of route-1
 (``flow-route.rst``). Both took about 20 minutes with ``-j 8`` and ``-j 6``.
 
-Run 1 (commit cc75bd5 configuration)
-------------------------------------
+Run 1 (configuration before commit 65b8aa1)
+-------------------------------------------
 
 ::
 

@@ -8,12 +8,10 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 ![Routed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-1.png)
 
-**Status: not signed off.** The design is routed to GDS (run route-1) and one whole `signoff`
-run has been made on it. That run failed on static IR drop, clock slew and port-register skew,
-setup on the scan enable into the `reg_clk` flops, exception reasons, one own-check fault and
-the record, and passed every other check. With the constraints of commit 237cdde, a sign-off
-timing run on the same layout passes setup and hold in both modes at both corners and leaves
-clock slew open. Each figure below names the run that made it.
+**Status: not signed off.** The design is routed to GDS (run route-1). The second whole
+`signoff` run on it (commit 6baed88, runs/signoff-1.rst) passed 26 checks, among them setup and
+hold in both modes at both corners, gate-level simulation, equivalence, crossings, DRC and LVS,
+and left two open: static IR drop and clock slew at TT. Each figure below names the run that made it.
 
 ## Targets and results
 
@@ -22,11 +20,11 @@ clock slew open. Each figure below names the run that made it.
 | Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload`, commit b142d59 |
 | Peak updates per cycle | at least 8.0 | 8.0 | bench `peak`, b142d59 |
 | Ingress to SRAM write, no contention | at most 10 cycles | 8 | bench `latency`, b142d59 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +11.5 ps in the flow, met in sign-off timing | route-1, 237cdde |
-| Hold at FF | no violation | +5.0 ps in the flow, met in sign-off timing | route-1, 237cdde |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +6.6 ps in sign-off | route-1, signoff-1 run 2 |
+| Hold at FF | no violation | +5.0 ps in sign-off | route-1, signoff-1 run 2 |
 | Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 132 ps, 385 ps (missed) | route-1, `make check-clock` |
 | SLVT share of cells | at most 25% | 0.05% | route-1, `make check-cells` |
-| Static IR drop per rail | at most 3% | VDD 3.92%, VSS 3.21% (missed) | route-1, sign-off |
+| Static IR drop per rail | at most 3% | VDD 3.92%, VSS 3.21% (missed) | route-1, signoff-1 run 2 |
 | Idle standard-cell power | at most 15% of full load | 2.49% (0.761 of 30.57 mW) | route-1, `make idle-power` |
 | Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87 | route-1, `make scan-shift` |
 | Utilization at floorplan | 47% | 47.00% on a 157.5 x 155.5 um core (1.01:1) | place-3 |
@@ -34,9 +32,8 @@ clock slew open. Each figure below names the run that made it.
 | Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
 | RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59 |
 
-Routing, antennas, DRC, LVS, equivalence, gate-level simulation, structure, power and
-parasitics passed in the whole run of route-1. Crossings passed once the register handshake's
-entries were added (commit 65b8aa1). The runs and their records are in `runs/`.
+The runs and their records are in `runs/`, and the recorded sign-off figures in
+`runs/signoff.csv`.
 
 ## Using it
 
