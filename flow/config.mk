@@ -52,13 +52,15 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps: at 20 ps, 5,000 scan-input hops that met hold by 15 to 20 ps with
+# ideal clocks took a buffer each.
+export HOLD_SLACK_MARGIN = 10
 
 # CLOCK TREE
 # The tree starts from the clock gates fixed at the core centre. Setup and hold are repaired
 # in the post-tree hook, after the constraints are read again with the built tree.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree_setup.tcl
-export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {$(TECH_CLOCK_CELLS)} \
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_SL -buf_list {$(TECH_CLOCK_CELLS)} \
 	-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
 	-balance_levels -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

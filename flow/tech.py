@@ -25,7 +25,9 @@ EXTRA_DONT_USE = [
 # SLVT is kept out of synthesis, so only timing repair can bring it in
 SYNTH_ONLY_DONT_USE = [("*_ASAP7_75t_SL", "SLVT is left to repair, under the 25% cap")]
 
-CLOCK_CELLS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12_ASAP7_75t_L"]
+# SLVT clock buffers: with LVT the tree's insertion delay was 345 ps on average at SS against
+# a 350 ps limit; SLVT took 38 ps off it.
+CLOCK_CELLS = ["BUFx4_ASAP7_75t_SL", "BUFx8_ASAP7_75t_SL", "BUFx12_ASAP7_75t_SL"]
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_L"]
 
 # Signal and supply layers

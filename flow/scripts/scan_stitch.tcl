@@ -60,38 +60,92 @@ if {$clocked != $scan_flops} {
 }
 
 # CHAIN ORDER
-# clk flops are cut into 15 strips by x. A chain climbs the left half of its strip and comes
-# back down the right half, so both ends are near the south edge where the scan pins are.
+# A hop from one flop's QN to the next one's SI has no logic, so any clock skew between the two
+# needs hold buffers. The clk flops are therefore ordered clock-gate branch by branch: each
+# branch's flops snake through bands 10 um high, and the branches follow one another by nearest
+# centroid from the south-west corner. The long order is then cut into 15 chains of equal
+# length, so only the hops between branches cross subtrees.
 proc by_location {flops} {
   set located {}
-  foreach inst [dict values $flops] {
+  foreach inst $flops {
     lassign [$inst getLocation] x y
     lappend located [list $x $y $inst]
   }
   return $located
 }
 
-proc climb_and_return {located} {
-  set located [lsort -integer -index 0 $located]
-  set half [expr {[llength $located] / 2}]
-  set up [lsort -integer -index 1 [lrange $located 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $located $half end]]
+proc snake {located} {
+  set band_height 10000
+  set bands [dict create]
+  foreach entry $located {
+    dict lappend bands [expr {[lindex $entry 1] / $band_height}] $entry
+  }
   set order {}
-  foreach entry [concat $up $down] {
-    lappend order [lindex $entry 2]
+  set rightward 1
+  foreach band [lsort -integer [dict keys $bands]] {
+    set entries [lsort -integer -index 0 [dict get $bands $band]]
+    if {!$rightward} {
+      set entries [lreverse $entries]
+    }
+    foreach entry $entries {
+      lappend order [lindex $entry 2]
+    }
+    set rightward [expr {!$rightward}]
   }
   return $order
 }
 
+proc centroid {located} {
+  set x 0.0
+  set y 0.0
+  foreach entry $located {
+    set x [expr {$x + [lindex $entry 0]}]
+    set y [expr {$y + [lindex $entry 1]}]
+  }
+  return [list [expr {$x / [llength $located]}] [expr {$y / [llength $located]}]]
+}
+
+# Branches by the net on the flops' clock pins: a clock gate's output, or clk itself.
+set branches [dict create]
+foreach inst [dict values [dict get $domains clk]] {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    utl::error FLW 922 "[$inst getName] has no clock net."
+  }
+  dict lappend branches [$clock_net getName] $inst
+}
+set remaining [dict create]
+dict for {name flops} $branches {
+  set located [by_location $flops]
+  dict set remaining $name [list [centroid $located] $located]
+}
+set core_order {}
+set here [list 0.0 0.0]
+while {[dict size $remaining] > 0} {
+  set best ""
+  set best_distance 0
+  dict for {name entry} $remaining {
+    lassign [lindex $entry 0] x y
+    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  lassign [dict get $remaining $best] here located
+  lappend core_order {*}[snake $located]
+  dict unset remaining $best
+}
+puts "scan order: [dict size $branches] clock branches on clk"
+
 set chains {}
-set core_located [lsort -integer -index 0 [by_location [dict get $domains clk]]]
-set core_count [llength $core_located]
+set core_count [llength $core_order]
 for {set chain 0} {$chain < 15} {incr chain} {
   set first [expr {$chain * $core_count / 15}]
   set last [expr {($chain + 1) * $core_count / 15 - 1}]
-  lappend chains [climb_and_return [lrange $core_located $first $last]]
+  lappend chains [lrange $core_order $first $last]
 }
-lappend chains [climb_and_return [by_location [dict get $domains reg_clk]]]
+lappend chains [snake [by_location [dict values [dict get $domains reg_clk]]]]
 
 # STITCH
 # Chains 0 to 14 are on clk and chain 15 on reg_clk, so no chain crosses clocks. SDFH has
