@@ -91,7 +91,7 @@ congestion:
 		openroad -no_init -exit -threads 8 flow/scripts/congestion.tcl
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
@@ -141,7 +141,7 @@ idle-power:
 	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
 
 rc-fit:
-	scripts/rc_fit --routed $(RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb --table flow/layer_rc.tcl
+	scripts/rc_fit --routed $(RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb --route-setup flow/scripts/route_layers.tcl --table flow/layer_rc.tcl
 
 margin-table:
 	scripts/margin_table $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))

@@ -119,9 +119,12 @@ Work on the RTL and its tests found one more fault, listed here and still open.
        buffer is never allocated, so its 73 flops (vertex, best,
        stored and dirty) and its compare logic serve no function.
      - low
-     - Open. Three entries would do, which changes the plan's four-entry buffer and needs the
-       same review before the RTL changes.
-     - Mutants on entry 3 survive every bench run (``entry_best[3]``, ``live[3]``).
+     - Kept as planned, and the RTL is frozen with it. The plan calls for a four-entry buffer
+       whose fourth entry never fills (R3), and three entries would change that plan. The cost
+       is 584 flops over the eight banks (5.4% of 10,765) and their compare logic, which sits
+       off the critical path.
+     - Mutants on entry 3 survive every bench run (``entry_best[3]``, ``live[3]``) and stay
+       listed as survivors: no test at the ports can see the entry.
 
 The review also recomputed the synthesized area. About 9,000 scan flops put it near 6,400 um2
 and the core near 136 um on a side. The core is set from the first synthesis, so only the

@@ -58,3 +58,31 @@ build = "openroad -no_init -exit tests/cases/rotated_macro.tcl"
 command = "make check-floorplan"
 says = "FAIL macro orientation"
 needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb", "build/flow/results/asap7/sutton_rlx/base/2_floorplan.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -exit tests/cases/slvt_swap.tcl"
+command = "make check-cells"
+says = "CELL_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+
+[[fault]]
+name = "late_sram_clock"
+build = "openroad -no_init -exit tests/cases/late_sram_clock.tcl"
+command = "make check-clock"
+says = "CLOCK_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+
+[[fault]]
+name = "gates_open"
+build = "openroad -no_init -exit tests/cases/gates_open.tcl"
+command = "make idle-power"
+says = "IDLE_POWER FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+
+[[fault]]
+name = "scan_short"
+build = "openroad -no_init -exit tests/cases/scan_short.tcl"
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
