@@ -6,6 +6,7 @@ MODEL_DIR := build/model
 SIGNOFF_CONFIG := signoff/sutton_rlx.toml
 
 RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/base
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/eco
 PLACED := $(RESULTS)/3_place.odb
 VIEWS := $(PROJECT)/build/views
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full
@@ -22,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 dont_use = $$(sed -n 's/^$(1) = //p' $(TECH_DIR)/tech.mk)
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: tech synth floorplan place cts route final views signoff model bench early \
+.PHONY: tech synth floorplan place cts route final eco views signoff model bench early \
 	check-floorplan congestion ci clean-flow
 
 # TECHNOLOGY SET-UP
@@ -51,17 +52,30 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" finish
 
+# HOLD ECO
+# Hold is repaired on the routed database against its extracted parasitics, and the final
+# report and GDS are written again in the flow variant 'eco', which holds the signed-off
+# layout.
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		SUTTON_BASE_RESULTS=$(RESULTS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" do-6_report do-gds
+
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, from the functional SDC without
 # set_driving_cell, because write_timing_model would count the port's driver into every arc.
-VIEW_SESSION = RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+VIEW_SESSION = RESULTS_DIR=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -exit -threads 8 flow/scripts/views.tcl
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/sutton_rlx.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/sutton_rlx.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/sutton_rlx.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/sutton_rlx.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/sutton_rlx.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/sutton_rlx.spef
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS)/func_view.sdc
 	VIEW=lef $(VIEW_SESSION)
 	VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/func_view.sdc \
@@ -77,7 +91,7 @@ views: final
 # SIGN-OFF
 # The own checks run after the command, each to its own PASS or FAIL line, and all run even
 # when one fails.
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
 	$(MAKE) -k checks
 
@@ -114,9 +128,9 @@ clean-flow:
 # OWN CHECKS
 # Each prints one PASS or FAIL line with its figure. They read the final database unless
 # CHECK_DB names another.
-CHECK_DB ?= $(RESULTS)/6_final.odb
-SLOW_SPEF ?=
-TYPICAL_SPEF ?=
+CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
+SLOW_SPEF ?= $(ECO_RESULTS)/6_final.spef
+TYPICAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 
 .PHONY: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table checks
 
@@ -141,9 +155,9 @@ idle-power:
 	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
 
 rc-fit:
-	scripts/rc_fit --routed $(RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb --route-setup flow/scripts/route_layers.tcl --table flow/layer_rc.tcl
+	scripts/rc_fit --routed $(ECO_RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb --route-setup flow/scripts/route_layers.tcl
 
 margin-table:
-	scripts/margin_table $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
+	scripts/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
 
 checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table

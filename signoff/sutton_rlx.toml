@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/sutton_rlx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sutton_rlx/base/6_final.odb"
-gds = "build/flow/results/asap7/sutton_rlx/base/6_final.gds"
+odb = "build/flow/results/asap7/sutton_rlx/eco/6_final.odb"
+gds = "build/flow/results/asap7/sutton_rlx/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -64,25 +64,25 @@ name = "slvt_swap"
 build = "openroad -no_init -exit tests/cases/slvt_swap.tcl"
 command = "make check-cells"
 says = "CELL_REPORT FAIL"
-needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
 
 [[fault]]
 name = "late_sram_clock"
 build = "openroad -no_init -exit tests/cases/late_sram_clock.tcl"
 command = "make check-clock"
 says = "CLOCK_REPORT FAIL"
-needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
 
 [[fault]]
 name = "gates_open"
 build = "openroad -no_init -exit tests/cases/gates_open.tcl"
 command = "make idle-power"
 says = "IDLE_POWER FAIL"
-needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
 
 [[fault]]
 name = "scan_short"
 build = "openroad -no_init -exit tests/cases/scan_short.tcl"
 command = "make scan-shift"
 says = "SCAN_SHIFT FAIL"
-needs = ["build/flow/results/asap7/sutton_rlx/base/6_final.odb"]
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]

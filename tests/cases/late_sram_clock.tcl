@@ -1,6 +1,6 @@
 # Delays the read clock of the bank 2 SRAM by ten buffers in series, which the clock report
 # must reject for skew and insertion delay.
-set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "build/flow/results/asap7/sutton_rlx/base/6_final.odb"}]
+set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "build/flow/results/asap7/sutton_rlx/eco/6_final.odb"}]
 read_db $odb_file
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

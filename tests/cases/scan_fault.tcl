@@ -2,7 +2,7 @@
 # flop is added ahead of it), inverted (an inverter ahead of it) or broken (its SI left open).
 # Sourced on a loaded database, or run alone on ODB_FILE, which it rewrites.
 set standalone [expr {[ord::get_db_block] eq "NULL"}]
-set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "build/flow/results/asap7/sutton_rlx/base/6_final.odb"}]
+set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "build/flow/results/asap7/sutton_rlx/eco/6_final.odb"}]
 if {$standalone} {
   read_db $odb_file
 }

@@ -1,5 +1,5 @@
 # Swaps every third standard cell to its SLVT twin, which the cell report must reject.
-set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "build/flow/results/asap7/sutton_rlx/base/6_final.odb"}]
+set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "build/flow/results/asap7/sutton_rlx/eco/6_final.odb"}]
 read_db $odb_file
 set db [ord::get_db]
 set count 0

@@ -1,0 +1,160 @@
+Second full pass: grid, chains, clock tree and hold ECO
+========================================================
+
+route-2 is a full flow run from synthesis to GDS with the configuration of commit db4dcfe, on
+8 threads (2,493 s from synthesis to GDS). It carries four changes, each decided from a
+measurement on route-1 before the run. The hold ECO that followed is the scripted stage
+``make eco`` (``flow/scripts/eco_hold.tcl``, flow variant ``eco``).
+
+Supply grid
+-----------
+
+The sign-off drop analysis of route-1 put the worst node of each rail on an SRAM of the north
+row (VDD 0.6726 V at bank 0, 3.92%; VSS 22.5 mV at bank 0, 3.21%), and the standard cells in the
+channels beside them near 3.3%. The M7 straps stood 21.6 um apart, so the SRAM current ran up
+to 11 um along 0.288 um M6 straps (about 1.3 ohm/um) before it met M7.
+
+To judge grids without a flow run, the routed database of route-1 was given a new grid
+(signal wires removed, grid rebuilt by ``pdngen``) and analysed with the sign-off command's own
+drop script of the same run (``build/signoff/full2/ir/VDD.tcl`` and ``VSS.tcl``, database path
+replaced). The unchanged grid gave the sign-off figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - route-1: M7, M8 and M9 at 21.6 um
+     - 3.92%
+     - 3.21%
+   * - M8 and M9 at 10.8 um
+     - 2.75%
+     - 2.64%
+   * - M7 at 10.8 um
+     - 2.61%
+     - 2.02%
+   * - M7, M8 and M9 at 10.8 um (route-2)
+     - 1.43%
+     - 1.47%
+
+M8 and M9 carry no signals, and signals used 0.31% of M7 in route-1's global route, so the
+densest grid costs nothing. In route-2 M7 carried 0.43% of its resources.
+
+Scan chains by clock branch
+---------------------------
+
+route-1 stitched the chains by location, across the gated branches, and hold repair added
+12,009 buffers, nearly all on SI pins. With ideal clocks at FF the QN to SI hops of route-1's
+placement met hold by 15 to 30 ps (5,069 of 10,765 by 15 to 20 ps), so a 20 ps margin alone
+buffered about half of them. ``flow/scripts/scan_stitch.tcl`` now orders the clk flops branch
+by branch (23 branches: 22 clock gates and the ungated clock), each branch in 10 um bands,
+branches in nearest-centroid order, and cuts the order into 15 chains of 711 or 712 flops;
+chain 15 holds the 87 ``reg_clk`` flops. ``HOLD_SLACK_MARGIN`` went from 20 to 10 ps.
+
+Clock tree
+----------
+
+Three trees were built on route-1's placement (``clock_tree_synthesis`` with the flow's
+settings, the post-tree hook without timing repair) and judged by ``scripts/clock_report.tcl``
+with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew (ps)
+     - Insertion max (ps)
+     - Mean (ps)
+     - SRAM pins (ps)
+   * - LVT buffers, SRAM buffer on its leaf's parent
+     - 111.3
+     - 386.5
+     - 344.4
+     - 349.6 to 386.5
+   * - SLVT buffers, the same
+     - 88.8
+     - 352.8
+     - 306.4
+     - 318.3 to 352.8
+   * - SLVT buffers, SRAM taps and outlier flops balanced
+     - 54.7
+     - 342.6
+     - 306.4
+     - 291.0 to 342.6
+
+SLVT clock buffers took 38 ps off the mean. The SRAM buffers still came 20 to 45 ps after their
+bank's registers, and one synchronizer flop on a lightly loaded net came 36 ps early. The
+post-tree hook (``flow/scripts/clock_tree_repair.tcl``) now legalizes the SRAM buffers, then
+moves each to the net of its own bank's subtree whose arrival plus the buffer's delay lies
+nearest the median flop arrival (the best net measured over up to four rounds), and moves any
+flop more than 30 ps from the median to a leaf of its own branch within 60 um. No sink leaves
+its clock gate's branch.
+
+Placement, tree and global route
+--------------------------------
+
+Placement met setup at SS by +18.9 ps (``report_place.tcl``). The tree step balanced the SRAM
+buffers (in ps from the median flop arrival, estimated)::
+
+    clock balance: sram_clock_buffer_7 on clknet_0_bank_clk\[7\], 12.0 ps from the median
+    clock balance: sram_clock_buffer_3 on clknet_2_3__leaf_bank_clk\[3\], 26.0 ps from the median
+    clock balance: sram_clock_buffer_0 on clknet_2_2__leaf_bank_clk\[0\], 26.1 ps from the median
+    clock balance: 0 flops moved to another leaf of their branch
+
+and then repaired hold with 1,200 buffers (route-1: 12,009)::
+
+    [INFO RSZ-0046] Found 1177 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1200 hold buffers.
+
+Global routing had no overflow, and its repair left setup at +9.95 ps with 70 more hold buffers::
+
+    M2              422156        181459           42.98%             0 /  0 /  0
+    M7              486478          2075            0.43%             0 /  0 /  0
+    Total          3398993        751308           22.10%             0 /  0 /  0
+
+Detailed route converged to no violations in 21.5 minutes (439,935 um of wire, 735,754 vias).
+
+Routed result
+-------------
+
+``final_summary.rpt`` of route-2 (``flow/scripts/final_timing.tcl``, extracted SPEF per corner)::
+
+    setup at SS  WNS     25.6 ps  TNS        0.0 ps
+    setup at FF  WNS    234.5 ps  TNS        0.0 ps
+    hold at SS   WNS      8.8 ps  TNS        0.0 ps
+    hold at FF   WNS     -4.8 ps  TNS      -14.8 ps
+    cells           64756
+    cell area        9219 um2
+    SLVT cells        637 (1.0%, cap 25%)
+    utilization      47.4%
+
+``scripts/clock_report.tcl`` with the extracted SPEF at SS::
+
+    CLOCK_REPORT PASS skew 50.4 ps (limit 80), insertion delay 323.6 ps max, 273.2 min,
+    293.4 mean (limit 350), 10694 sinks
+
+The latest sinks are the SRAM clock pins of banks 3, 0 and 2 (323.6 to 313.0 ps), the earliest
+the merge registers of bank 5 (273.2 ps).
+
+Eight endpoints missed hold at FF, by at most 4.8 ps: SRAM write addresses of banks 0 and 3,
+whose clocks arrive late, and three SI pins.
+
+Hold ECO
+--------
+
+``make eco`` reads route-2's database and SPEF at both corners, repairs hold to 10 ps, places
+the new cells with the old ones locked, routes the touched nets incrementally, fills, and
+writes the final report and GDS again in flow variant ``eco``.
+
+The first attempts decided how it is done:
+
+- With every cell free to move, the router stopped in its second pass on a pin it could not
+  reach (``DRT-1231`` on ``g_lane[6].u_ingress/head_distance[14]$_DFFE_PP_/D``). The old cells
+  are now locked while the new ones are legalized, and a net named in ``DRT-1231`` loses its
+  wires and is routed again.
+- With the old cells locked, 166 hold buffers went in (setup +3.0 ps, hold +10.0 ps before
+  routing), and the router ended with 13 violations, 12 of them shorts on M2 and M3 beside new
+  buffers among the lane registers at the west edge. The final report of that layout read
+  setup +4.6 ps at SS (a hold buffer on ``front_ready[2]``) and hold +5.3 ps at FF. New cells
+  now get one site of room on each side, and nets left in a violation are routed again.
