@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 dont_use = $$(sed -n 's/^$(1) = //p' $(TECH_DIR)/tech.mk)
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: tech synth floorplan place cts route final eco views signoff model bench early \
+.PHONY: tech synth floorplan place cts route final eco eco-layout views signoff model bench early \
 	check-floorplan congestion ci clean-flow
 
 # TECHNOLOGY SET-UP
@@ -57,8 +57,14 @@ final: route
 # report and GDS are written again in the flow variant 'eco', which holds the signed-off
 # layout.
 eco: final
+	$(MAKE) --no-print-directory eco-layout
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_hold.tcl \
+		constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
 		SUTTON_BASE_RESULTS=$(RESULTS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco run

@@ -29,8 +29,10 @@ Edges and pins
      - ``scan_*``
      - Scan controller
 
-Signals use M1 to M7 inside the tile. M8 and M9 carry power, and the M9 straps are the tile's
-supply pins (VDD and VSS).
+Signals use M1 to M7 inside the tile. M8 and M9 carry power, and the M9 straps, 1.6 um wide
+and a VDD and VSS pair every 10.8 um, are the tile's supply pins (VDD and VSS). The tile's own
+static drop is 1.29% on VDD and 1.34% on VSS with every M9 strap an ideal source; the chip's
+bumps add their own.
 
 Timing at the boundary
 ----------------------

@@ -198,7 +198,9 @@ Scan
 ----
 
 Every flop is a scan flop (SDFH, whose output is inverted) and the flops are stitched by
-placement into 16 chains: 15 on ``clk`` and one on ``reg_clk``. The chains never cross clocks,
+placement into 16 chains: 15 on ``clk`` and one on ``reg_clk``. The ``clk`` flops are ordered
+clock-gate branch by branch, so that a QN to SI hop rarely crosses subtrees and needs no hold
+buffer. The chains never cross clocks,
 and no chain ends on the first stage of a synchronizer. The scan ports are declared in the RTL,
 with ``scan_out`` tied low until the flow stitches the chains.
 
@@ -222,8 +224,8 @@ SRAMs are 8.36 by 33.6 um each, 2,248 um2 together, with every signal pin on the
   reset pins on the north edge with ``clk`` at its centre, and scan pins on the south edge.
 - The root buffer and the clock gates are placed at the core centre.
 - Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the logic and
-  over the SRAMs' M4 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply
-  pins.
+  over the SRAMs' M4 supply pins, and M7, M8 and M9 straps at a 10.8 um pitch, whose M9 straps
+  are the block's supply pins. At 21.6 um the SRAM rows dropped more than 3%.
 
 Timing budget
 -------------
@@ -255,8 +257,10 @@ has 1,000 ps less 30 ps of setup uncertainty. The SRAM has a typical view only, 
        at their edge, and port registers stand within 30 ps of the mean arrival.
 
 The clock tree has 80 ps of skew and 350 ps of insertion delay over every ``clk`` sink, SRAM
-clock pins included. Flops and clock buffers are LVT, RVT is used where slack allows, and SLVT
-stays at or below 25% of cells.
+clock pins included. Flops are LVT, clock buffers SLVT (LVT buffers left the mean insertion
+delay 38 ps higher), RVT is used where slack allows, and SLVT stays at or below 25% of cells.
+Each SRAM has a clock buffer of its own, hung from the net of its bank's subtree that brings it
+nearest the median register arrival.
 
 Power
 -----

@@ -88,3 +88,23 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 10,174
      - flow-route.rst
+   * - route-2
+     - db4dcfe
+     - GDS
+     - +25.6
+     - 0
+     - -4.8
+     - 0
+     - 0
+     - 9,219
+     - flow-route-2.rst
+   * - route-2 ECO
+     - 9c4e894
+     - GDS, signed off
+     - +3.5 (sign-off +7.4)
+     - 0
+     - +4.9 (sign-off +4.9)
+     - not run
+     - 0
+     - 9,221
+     - flow-route-2.rst, signoff-2.rst

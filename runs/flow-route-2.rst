@@ -158,3 +158,59 @@ The first attempts decided how it is done:
   buffers among the lane registers at the west edge. The final report of that layout read
   setup +4.6 ps at SS (a hold buffer on ``front_ready[2]``) and hold +5.3 ps at FF. New cells
   now get one site of room on each side, and nets left in a violation are routed again.
+- With a 6 ps margin (21 endpoints below it), 19 hold buffers went in, and the router came out
+  clean. This is the stage as committed (9c4e894)::
+
+    eco before: setup at slow 26.2 ps
+    eco before: hold at fast -4.8 ps
+    [INFO RSZ-0046] Found 21 endpoints with hold violations.
+    eco repaired: hold at fast 6.2 ps
+    [INFO DRT-0199]   Number of violations = 38.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed route clean
+
+  Its final report::
+
+    setup at SS  WNS      3.5 ps  TNS        0.0 ps
+    setup at FF  WNS    234.5 ps  TNS        0.0 ps
+    hold at SS   WNS     21.5 ps  TNS        0.0 ps
+    hold at FF   WNS      4.9 ps  TNS        0.0 ps
+    cells           64775
+    cell area        9221 um2
+    SLVT cells        637 (1.0%, cap 25%)
+    utilization      47.4%
+
+  The worst setup path starts at ``front_ready[2]``, whose input now carries a hold buffer, and
+  ends at ``u_scanner/emit_row[0]``. Sign-off reads it at +7.4 ps (``signoff-2.rst``).
+
+The layout picture of the ECO database is ``route-2.png``.
+
+Own checks on the ECO layout
+----------------------------
+
+``make -k checks`` with the flow's SPEF of the ECO layout::
+
+    XCHECK PASS
+    CELL_REPORT PASS SLVT 0.98% of 64775 cells (limit 25%), utilization 47.36%, 52 units
+    CLOCK_REPORT PASS skew 50.4 ps (limit 80), insertion delay 323.6 ps max, 273.2 min, 293.4 mean (limit 350), 10694 sinks
+    SCAN_SHIFT PASS 16 chains shift, longest 712 flops
+    IDLE_POWER PASS idle 0.840 mW, full load 30.131 mW of standard-cell power, 2.79% (limit 15%)
+    RC_FIT FAIL capacitance error mean -3.10% (limit 5%), 66.3% of 5915 nets within 15% (need 90%)
+    MARGIN_TABLE PASS post-CTS slack of the worst 1000 endpoints at most 45.4 ps above signed-off slack (margin 50 ps), mean 3.0
+
+The margin table (``flow/setup_margins.mk``) was written by ``scripts/margin_table --write``
+from route-2 before the ECO, and checked on the ECO layout::
+
+    stage           WNS        TNS    mean     p90     max  margin
+    place          18.9        0.0    37.4   101.5   157.7     160
+    cts            -0.5       -0.9     3.0    26.8    45.4      50
+    signed-off      7.4        0.0
+
+The RC fit misses its spread target. The fitted table's mean error is within 5%, but a third
+of the nets differ by more than 15%, at every length: 65% of the nets of 20 to 40 um, 70% of 40
+to 80 um and 77% of 80 to 160 um were within 15% when the same fit was tried on route-1. Fitting
+against the global route after the tree (``4_cts.odb``) or after global-route repair
+(``5_1_grt.odb``) made no difference (67.2% and 67.9% on route-1), so the spread comes from
+each net's own detours and layer changes in detailed routing, which a per-layer table cannot
+absorb. The table is therefore not used by the flow, which keeps the platform's estimate.

@@ -6,31 +6,48 @@ distance of each vertex in eight 128x64 two-port SRAMs, and at every round barri
 vertices whose distance fell on four frontier lanes on its east edge. It is built in ASAP7 for a
 1.0 GHz core clock with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-1.png)
+![Routed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-2.png)
 
-**Status: not signed off.** The design is routed to GDS (run route-1). The second whole
-`signoff` run on it (commit 6baed88, runs/signoff-1.rst) passed 26 checks, among them setup and
-hold in both modes at both corners, gate-level simulation, equivalence, crossings, DRC and LVS,
-and left two open: static IR drop and clock slew at TT. Each figure below names the run that made it.
+**Status: signed off by the `signoff` command; one own target open.** The layout of flow
+variant `eco` (route-2 with its hold ECO, commit 9c4e894) gave `SIGNOFF PASS` in the third
+whole `signoff` run: 29 checks passed, among them setup and hold in both modes at every
+corner, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
+crossings, routing, DRC and LVS, and the six faults of the project's own checks
+(runs/signoff-2.rst). The DRC deck ran on 58 of the die's 289 windows, as the command samples
+them. Of the project's own checks, all pass except the RC fit, which misses its spread target
+(below, and in `signoff/pending`).
+
+The RTL is frozen at the content of commit f3b64e8. Its synthesis gives 64,925 cells:
+8,361 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst). The 157.5 x 155.5 um core
+is sized from these, at 47% utilization after scan replacement. Pending-buffer entry 3 is never
+allocated (design review row B1), and it stays: the plan calls for a four-entry buffer whose
+fourth entry never fills. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
+
+Figures from route-2 with its hold ECO (configuration of commit db4dcfe, ECO stage of commit
+9c4e894; runs/flow-route-2.rst) and the third whole sign-off run (runs/signoff-2.rst), unless
+the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload`, commit b142d59 |
 | Peak updates per cycle | at least 8.0 | 8.0 | bench `peak`, b142d59 |
 | Ingress to SRAM write, no contention | at most 10 cycles | 8 | bench `latency`, b142d59 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +6.6 ps in sign-off | route-1, signoff-1 run 2 |
-| Hold at FF | no violation | +5.0 ps in sign-off | route-1, signoff-1 run 2 |
-| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 132 ps, 385 ps (missed) | route-1, `make check-clock` |
-| SLVT share of cells | at most 25% | 0.05% | route-1, `make check-cells` |
-| Static IR drop per rail | at most 3% | VDD 3.92%, VSS 3.21% (missed) | route-1, signoff-1 run 2 |
-| Idle standard-cell power | at most 15% of full load | 2.49% (0.761 of 30.57 mW) | route-1, `make idle-power` |
-| Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87 | route-1, `make scan-shift` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +7.4 ps in sign-off (+3.5 ps in the flow) | route-2 ECO, sign-off run 3 |
+| Hold at FF | no violation | +4.9 ps in sign-off and in the flow | route-2 ECO, sign-off run 3 |
+| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 50.4 ps, 323.6 ps | route-2 ECO, `make check-clock` |
+| SLVT share of cells | at most 25% | 0.98% | route-2 ECO, `make check-cells` |
+| Static IR drop per rail | at most 3% | VDD 1.29%, VSS 1.34% | route-2 ECO, sign-off run 3 |
+| Idle standard-cell power | at most 15% of full load | 2.79% (0.840 of 30.131 mW) | route-2 ECO, `make idle-power` |
+| Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87 | route-2 ECO, `make scan-shift` |
 | Utilization at floorplan | 47% | 47.00% on a 157.5 x 155.5 um core (1.01:1) | place-3 |
-| Cells | about 50,000 | 64,925 synthesized, 76,091 routed | runs/synth-1.rst, route-1 |
+| Cells | about 50,000 | 64,925 synthesized, 64,775 routed | runs/synth-1.rst, route-2 ECO |
 | Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
-| RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59 |
+| RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59, also in `make ci` |
+| RC fit for pre-route estimation | mean within 5%, 90% of nets within 15% | mean -3.10%, 66.3% within 15% (missed) | route-2 ECO, `make rc-fit` |
+| Setup margin table, post-CTS against signed-off | within the table's margin | at most 45.4 ps above signed-off (margin 50 ps) | route-2, `make margin-table` |
 
 The runs and their records are in `runs/`, and the recorded sign-off figures in
 `runs/signoff.csv`.
@@ -39,9 +56,10 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` on the sources (lock, design, bench, mutants), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | The test command: `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
-| `make signoff` | The flow to GDS, then the whole `signoff` run |
+| `make eco` | Hold repair on the routed database, routed again, final report and GDS in flow variant `eco` (the signed-off layout) |
+| `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC into `build/views/` |
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
@@ -68,8 +86,16 @@ command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts a
 
 Every miss stands in `signoff/pending` with its figure. Besides those:
 
-- The RTL is not frozen yet. Pending-buffer entry 3 is never allocated (design review row B1),
-  and removing it changes the plan's four-entry buffer.
-- The RC fit and the margin table are written but not yet run on this block.
-- The clock tree adds 12,009 hold buffers, mostly on scan inputs, because chains are stitched
-  across gated branches.
+- The RC fit (`make rc-fit`) misses its target: the fitted per-layer table has a capacitance
+  error of -3.10% on average, within 5%, but only 66.3% of the 5,915 nets over 20 um are within
+  15%, against 90%. Each net's global-route length differs from its routed length, which a
+  per-layer table cannot absorb (runs/flow-route-2.rst). The flow keeps the platform's
+  estimate, and the table is not used.
+- Setup at SS is met by 7.4 ps in sign-off. The worst path runs from `front_ready[2]` through
+  a hold buffer that the ECO put on that input.
+- The DRC deck of the command ran on 58 of 289 windows; the other windows were not checked by
+  the deck, only by the router's own rules and the command's routing check.
+- The SRAM timing view is typical only, so every path that touches an SRAM is an estimate at
+  SS and FF.
+- Four mutants survive, none seen at the ports (doc/specification.rst), among them entry 3 of
+  the pending buffer, which is kept as planned (design review row B1).
