@@ -213,4 +213,8 @@ to 80 um and 77% of 80 to 160 um were within 15% when the same fit was tried on 
 against the global route after the tree (``4_cts.odb``) or after global-route repair
 (``5_1_grt.odb``) made no difference (67.2% and 67.9% on route-1), so the spread comes from
 each net's own detours and layer changes in detailed routing, which a per-layer table cannot
-absorb. The table is therefore not used by the flow, which keeps the platform's estimate.
+absorb. Even with each net's routed length on each layer in place of the global route's, the
+best per-layer table for the ECO layout (least squares over its 5,918 extracted nets over 20 um, from
+``build/checks/rc_fit``) puts 77.3% of the nets within 15% in capacitance (mean -1.99%) and 48.0%
+in resistance (mean -4.86%): coupling and vias vary from net to net. The table is therefore not
+used by the flow, which keeps the platform's estimate.

@@ -64,6 +64,10 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
 
+`.ci/run` installs what it can and runs `make ci`. A clean clone of commit 8dfc8a2 passed it
+(rc 0) in 12 minutes, with CI=true and an empty HOME; its placement met setup at SS by +18.9 ps,
+as route-2's did.
+
 The tools the project needs are on the machine's path: OpenROAD-flow-scripts in `$FLOW_HOME`
 with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the `signoff`
 command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
@@ -89,8 +93,9 @@ Every miss stands in `signoff/pending` with its figure. Besides those:
 - The RC fit (`make rc-fit`) misses its target: the fitted per-layer table has a capacitance
   error of -3.10% on average, within 5%, but only 66.3% of the 5,915 nets over 20 um are within
   15%, against 90%. Each net's global-route length differs from its routed length, which a
-  per-layer table cannot absorb (runs/flow-route-2.rst). The flow keeps the platform's
-  estimate, and the table is not used.
+  per-layer table cannot absorb: with the routed lengths the best table still puts only 77.3%
+  of nets within 15% (runs/flow-route-2.rst). The flow keeps the platform's estimate, and the
+  table is not used.
 - Setup at SS is met by 7.4 ps in sign-off. The worst path runs from `front_ready[2]` through
   a hold buffer that the ECO put on that input.
 - The DRC deck of the command ran on 58 of 289 windows; the other windows were not checked by
