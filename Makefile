@@ -92,6 +92,8 @@ views: eco
 		VIEW=sdc VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
 			VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) || exit 1; \
 	done
+	mkdir -p $(VIEWS)/setup
+	cp $(TECH_DIR)/tech.mk flow/fitted_layer_rc.tcl flow/setup_margins.mk $(VIEWS)/setup/
 	ls -l $(VIEWS)
 
 # SIGN-OFF
@@ -138,7 +140,8 @@ CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
 SLOW_SPEF ?= $(ECO_RESULTS)/6_final.spef
 TYPICAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 
-.PHONY: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table checks
+.PHONY: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit rc-table margin-table \
+	checks
 
 xcheck:
 	scripts/xcheck.sh
@@ -160,8 +163,15 @@ scan-shift:
 idle-power:
 	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
 
+# rc-table writes the hand-off copy of the fitted table, which the flow does not read.
+RC_FIT_ARGS = --routed $(ECO_RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb \
+	--route-setup flow/scripts/route_layers.tcl
+
 rc-fit:
-	scripts/rc_fit --routed $(ECO_RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb --route-setup flow/scripts/route_layers.tcl
+	scripts/rc_fit $(RC_FIT_ARGS)
+
+rc-table:
+	scripts/rc_fit $(RC_FIT_ARGS) --table flow/fitted_layer_rc.tcl --out build/checks/rc_table
 
 margin-table:
 	scripts/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))

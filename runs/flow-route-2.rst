@@ -218,3 +218,56 @@ best per-layer table for the ECO layout (least squares over its 5,918 extracted 
 ``build/checks/rc_fit``) puts 77.3% of the nets within 15% in capacitance (mean -1.99%) and 48.0%
 in resistance (mean -4.86%): coupling and vias vary from net to net. The table is therefore not
 used by the flow, which keeps the platform's estimate.
+
+RC fit, second version
+----------------------
+
+The target counts the nets within 15%, which a least-squares fit of relative error does not
+maximize. ``scripts/rc_fit`` now starts from the least-squares table and scales each layer's
+capacitance in 1% steps, keeping a step only where more nets come within 15% and the mean error
+stays within 5%. It also fits the same way on each net's routed length by layer, which gives
+the most that any per-layer table can reach on this layout, and reads the coupling share of
+each net's extracted capacitance. ``make rc-table`` on the ECO layout::
+
+    nets over 20 um: 5915
+    estimated less extracted capacitance: mean +3.36%, mean of magnitudes 12.90%
+    within 15%: 72.2% of nets
+    least-squares table on global-route lengths: mean -3.10%, 66.3% within 15%
+    platform's table on global-route lengths: mean +11.92%, 60.7% within 15%
+    ceiling, fitted on routed lengths: mean +1.05%, 80.0% within 15%
+    coupling share of extracted capacitance: 10th, 50th, 90th percentile 36%, 54%, 66%, correlation with the error -0.65
+    RC_FIT FAIL capacitance error mean +3.36% (limit 5%), 72.2% of 5915 nets within 15% (need 90%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - Lengths
+     - Mean error
+     - Within 15%
+   * - least squares
+     - global route
+     - -3.10%
+     - 66.3%
+   * - least squares
+     - routed
+     - -1.99%
+     - 77.3%
+   * - most nets within 15%
+     - global route
+     - +3.36%
+     - 72.2%
+   * - most nets within 15%
+     - routed
+     - +1.05%
+     - 80.0%
+
+Three fits of different kind miss the spread target, and so does the ceiling, which knows each
+net's routed length on every layer. The remaining error follows the coupling share of each
+net (correlation -0.65 over the 5,915 nets). Coupling is 36% of a net's extracted capacitance at
+the 10th percentile and 66% at the 90th, because it depends on the neighbours of each wire,
+which no per-layer value can know. The target therefore stays missed, with 72.2% as its best
+figure. The table is handed off as ``flow/fitted_layer_rc.tcl`` (``make rc-table``). The flow still uses the
+platform's table, which overestimates these nets by 11.92% on average, so its pre-route timing
+is pessimistic. Moving the flow to the fitted table would change every stage's timing and the
+margin table, and was not tried on this layout.

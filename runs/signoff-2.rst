@@ -60,3 +60,14 @@ The six faults, each in a copy of the project, failed their checks as they shoul
     scan_short: the command exited with 2 and printed 'SCAN_SHIFT FAIL'
     late_sram_clock: the command exited with 2 and printed 'CLOCK_REPORT FAIL'
     gates_open: the command exited with 2 and printed 'IDLE_POWER FAIL'
+
+Run 4, on the same layout
+-------------------------
+
+Run 4 (``signoff run signoff/sutton_rlx.toml -j 8``, without ``--record``) judged the same
+layout with version 1.6d of the command, at commit f5ed2a4. Its record check compared the 16
+figures with ``signoff.csv`` and found each equal to its recorded value::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sutton_rlx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+

@@ -13,9 +13,11 @@ variant `eco` (route-2 with its hold ECO, commit 9c4e894) gave `SIGNOFF PASS` in
 whole `signoff` run: 29 checks passed, among them setup and hold in both modes at every
 corner, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
 crossings, routing, DRC and LVS, and the six faults of the project's own checks
-(runs/signoff-2.rst). The DRC deck ran on 58 of the die's 289 windows, as the command samples
-them. Of the project's own checks, all pass except the RC fit, which misses its spread target
-(below, and in `signoff/pending`).
+(runs/signoff-2.rst). A fourth whole run on the same layout, with version 1.6d of the command,
+passed 30 checks, its record check finding each of the 16 recorded figures equal. The DRC
+deck ran on 58 of the die's 289 windows, as the command samples them. Of the project's own
+checks, all pass except the RC fit, which misses its spread target (below, and in
+`signoff/pending`).
 
 The RTL is frozen at the content of commit f3b64e8. Its synthesis gives 64,925 cells:
 8,361 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst). The 157.5 x 155.5 um core
@@ -46,7 +48,7 @@ the row names another run.
 | Cells | about 50,000 | 64,925 synthesized, 64,775 routed | runs/synth-1.rst, route-2 ECO |
 | Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
 | RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59, also in `make ci` |
-| RC fit for pre-route estimation | mean within 5%, 90% of nets within 15% | mean -3.10%, 66.3% within 15% (missed) | route-2 ECO, `make rc-fit` |
+| RC fit for pre-route estimation | mean within 5%, 90% of nets within 15% | mean +3.36%, 72.2% within 15% (missed) | route-2 ECO, `make rc-table` |
 | Setup margin table, post-CTS against signed-off | within the table's margin | at most 45.4 ps above signed-off (margin 50 ps) | route-2, `make margin-table` |
 
 The runs and their records are in `runs/`, and the recorded sign-off figures in
@@ -60,7 +62,8 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
 | `make eco` | Hold repair on the routed database, routed again, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC into `build/views/` |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC into `build/views/`, with the cell lists, RC table and margin table in `build/views/setup/` |
+| `make rc-table` | The RC fit, written to `flow/fitted_layer_rc.tcl` with its correlation figures |
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
 
@@ -69,7 +72,7 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 as route-2's did.
 
 The tools the project needs are on the machine's path: OpenROAD-flow-scripts in `$FLOW_HOME`
-with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the `signoff`
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (for `scripts/rc_fit`), and the `signoff`
 command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
 
 ## Layout of the repository
@@ -88,14 +91,15 @@ command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts a
 
 ## Open
 
-Every miss stands in `signoff/pending` with its figure. Besides those:
+Every miss stands in `signoff/pending` with its figure. The open items are these:
 
 - The RC fit (`make rc-fit`) misses its target: the fitted per-layer table has a capacitance
-  error of -3.10% on average, within 5%, but only 66.3% of the 5,915 nets over 20 um are within
-  15%, against 90%. Each net's global-route length differs from its routed length, which a
-  per-layer table cannot absorb: with the routed lengths the best table still puts only 77.3%
-  of nets within 15% (runs/flow-route-2.rst). The flow keeps the platform's estimate, and the
-  table is not used.
+  error of +3.36% on average, within 5%, but only 72.2% of the 5,915 nets over 20 um are within
+  15%, against 90%. Three fits missed it, and a table fitted on each net's routed lengths
+  reaches at most 80.0%: coupling makes up 36% to 66% of a net's extracted capacitance and
+  depends on its neighbours, which no per-layer value can know (runs/flow-route-2.rst, "RC fit,
+  second version"). The table is handed off in `flow/fitted_layer_rc.tcl`. The flow keeps the
+  platform's table, which overestimates these nets by 11.92% on average.
 - Setup at SS is met by 7.4 ps in sign-off. The worst path runs from `front_ready[2]` through
   a hold buffer that the ECO put on that input.
 - The DRC deck of the command ran on 58 of 289 windows; the other windows were not checked by
