@@ -72,8 +72,9 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 as route-2's did.
 
 The tools the project needs are on the machine's path: OpenROAD-flow-scripts in `$FLOW_HOME`
-with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (for `scripts/rc_fit`), and the `signoff`
-command, which is the project's sign-off. Only a `SIGNOFF PASS` from it counts as signed off.
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (for
+`scripts/rc_fit`), and the `signoff` command, which is the project's sign-off. Only a
+`SIGNOFF PASS` from it counts as signed off.
 
 ## Layout of the repository
 
