@@ -108,3 +108,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 9,221
      - flow-route-2.rst, signoff-2.rst
+   * - rebuild-1
+     - 3be0dda
+     - GDS, signed off, from a clean clone
+     - +3.5 (sign-off +7.4)
+     - 0
+     - +4.9 (sign-off +4.9)
+     - not run
+     - 0
+     - 9,221
+     - rebuild-1.rst

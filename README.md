@@ -67,6 +67,10 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
 
+`make signoff` rebuilt the signed-off layout from a clean clone of commit 3be0dda in 94
+minutes, equal line for line to route-2 and its ECO, with the same `SIGNOFF PASS` and own-check
+figures (runs/rebuild-1.rst). It exits with status 2, from the RC fit.
+
 `.ci/run` installs what it can and runs `make ci`. A clean clone of commit 8dfc8a2 passed it
 (rc 0) in 12 minutes, with CI=true and an empty HOME; its placement met setup at SS by +18.9 ps,
 as route-2's did.
