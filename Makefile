@@ -82,6 +82,7 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/sutton_rlx.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/sutton_rlx.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/sutton_rlx.spef
+	cp $(RESULTS)/scan_chains.txt $(VIEWS)/sutton_rlx_scan_chains.txt
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS)/func_view.sdc
 	VIEW=lef $(VIEW_SESSION)
 	VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/func_view.sdc \
@@ -158,7 +159,7 @@ check-clock:
 		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 scan-shift:
-	scripts/scan_shift $(CHECK_DB)
+	scripts/scan_shift --chains $(RESULTS)/scan_chains.txt $(CHECK_DB)
 
 idle-power:
 	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)

@@ -113,5 +113,7 @@ Hand-off views
 
 ``make views`` writes the GDS, the LEF abstract, Liberty timing views at the slow and fast
 corners (each written in a session of its own), the final netlist, the extracted SPEF and the
-SDC of each mode under ``build/views/``. The set-up scripts, cell lists, RC table and margin table
-that the flow generated are written there too.
+SDC of each mode under ``build/views/``, with the scan chains as stitched (one line a chain, its
+flops in order from ``scan_in``). ``build/views/setup/`` holds the generated technology set-up
+with its cell lists, the fitted RC table and the setup margin table. The flow's scripts and
+settings are in ``flow/``.

@@ -70,6 +70,7 @@ if {[catch {
     set net [$port getNet]
     set flops 0
     set inverters 0
+    set names {}
     while {1} {
       set stops [chain_stops $net 0 0]
       if {[llength $stops] != 1} {
@@ -87,13 +88,14 @@ if {[catch {
         error "chain $chain meets [$target getName] a second time"
       }
       dict set seen [$target getName] $chain
+      lappend names [$target getName]
       incr flops
       set net [[$target findITerm QN] getNet]
       if {$net eq "NULL"} {
         error "chain $chain ends at the open QN of [$target getName]"
       }
     }
-    lappend lines "$chain $flops $inverters"
+    lappend lines [concat $chain $flops $inverters $names]
   }
   if {[dict size $seen] != $scan_flops} {
     error "[dict size $seen] of $scan_flops scan flops are on the chains"

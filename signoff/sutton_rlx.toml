@@ -86,3 +86,31 @@ build = "openroad -no_init -exit tests/cases/scan_short.tcl"
 command = "make scan-shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
+
+[[fault]]
+name = "scan_broken"
+build = "openroad -no_init -exit tests/cases/scan_broken.tcl"
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
+
+[[fault]]
+name = "scan_inverted"
+build = "openroad -no_init -exit tests/cases/scan_inverted.tcl"
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
+
+[[fault]]
+name = "scan_long"
+build = "openroad -no_init -exit tests/cases/scan_long.tcl"
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
+
+[[fault]]
+name = "tight_margins"
+build = "cp tests/cases/tight_margins.mk flow/setup_margins.mk"
+command = "make margin-table"
+says = "MARGIN_TABLE FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb", "build/flow/results/asap7/sutton_rlx/base/4_cts.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]

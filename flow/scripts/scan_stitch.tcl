@@ -151,6 +151,7 @@ lappend chains [snake [by_location [dict values [dict get $domains reg_clk]]]]
 # Chains 0 to 14 are on clk and chain 15 on reg_clk, so no chain crosses clocks. SDFH has
 # only QN, so every chain inverts.
 set scan_enable [port_net scan_en $block]
+set definition {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set order [lindex $chains $chain]
   set clock [expr {$chain == 15 ? "reg_clk" : "clk"}]
@@ -184,4 +185,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   $out connect $previous
   puts [format "scan chain %2d on %-7s %5d flops" $chain $clock [llength $order]]
+  set names {}
+  foreach inst $order {
+    lappend names [$inst getName]
+  }
+  lappend definition [concat $chain [llength $order] 0 $names]
 }
+
+# SCAN DEFINITION
+# One line a chain: index, flops, inverting cells between flops, then the flops from scan_in.
+# The scan shift check holds the routed database to it.
+set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $handle [join $definition \n]
+close $handle

@@ -41,8 +41,11 @@ switch $scan_fault {
   }
   long {
     set extra [odb::dbInst_create $block [$flop getMaster] scan_fault_flop]
+    # The scan enable and clock trees are dont_touch, which bars a new connection.
     foreach pin {CLK SE D} {
-      [$extra findITerm $pin] connect [[$flop findITerm $pin] getNet]
+      set net [[$flop findITerm $pin] getNet]
+      $net setDoNotTouch 0
+      [$extra findITerm $pin] connect $net
     }
     [$extra findITerm SI] connect $feed
     set added [odb::dbNet_create $block scan_fault_net]

@@ -1,0 +1,76 @@
+Faults of the own checks
+========================
+
+Each own check that judges the layout is run by ``signoff`` on a copy of the project into which a
+fault was built, and must fail there with its own FAIL line. Six such faults stood in run 3 of
+``signoff-2.rst``. The test cases for a broken, an inverted and a lengthened scan chain existed in
+``tests/cases`` but were not run as faults, and neither was a fault of the margin table. We added
+all four and ran ``signoff run signoff/sutton_rlx.toml --only faults -j 8``.
+
+The first run stopped in the build of ``scan_long``, whose extra flop could not join the scan
+enable net::
+
+    error scan_long: the fault's build failed, which is no catch ... [ERROR ODB-0373] Attempt to connect iterm to dont_touch net scan_en_tree_3_114_out
+
+With the dont_touch flag cleared on the nets that the extra flop joins, the build ran, and the
+scan shift passed on the damaged database::
+
+    SCAN_SHIFT PASS 16 chains shift, longest 713 flops
+
+The check traced the chains in the database and shifted through what it traced, so a chain of
+the wrong length, or with flops in the wrong order, passed as long as it shifted. The
+stitching step now writes the scan definition (``scan_chains.txt`` in the flow's results: each
+chain, its flop count, its inverting cells and its flops in order from ``scan_in``), ``make
+scan-shift`` holds the traced chains to it before the simulation, and ``make views`` hands it
+off. The definition for the existing layout was written by running the stitching step again
+on the same floorplan database, and its placed database came out equal to route-2's (ORFS's
+checksum 2c337a2bcc5703dafeb0 both times). A definition with two flops of chain 0 swapped
+failed as it should::
+
+    SCAN_SHIFT FAIL chain 0 differs from /tmp/rca/swapped.txt at flop 1
+
+The margin table skipped a stage whose database it could not read. It now fails instead.
+
+The second run caught all ten faults, in 426 s::
+
+    PASS  faults       10 of 10 items passed, 426 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - What it printed
+   * - ``ready_without_reset``
+     - ``scripts/xcheck.sh``
+     - ``XCHECK FAIL``
+   * - ``rotated_macro``
+     - ``make check-floorplan``
+     - ``FAIL macro orientation``
+   * - ``slvt_swap``
+     - ``make check-cells``
+     - ``CELL_REPORT FAIL``
+   * - ``late_sram_clock``
+     - ``make check-clock``
+     - ``CLOCK_REPORT FAIL``
+   * - ``gates_open``
+     - ``make idle-power``
+     - ``IDLE_POWER FAIL``
+   * - ``scan_short``
+     - ``make scan-shift``
+     - ``SCAN_SHIFT FAIL chain 3 forks or ends after 4 flops``
+   * - ``scan_broken``
+     - ``make scan-shift``
+     - ``SCAN_SHIFT FAIL chain 3 forks or ends after 4 flops``
+   * - ``scan_inverted``
+     - ``make scan-shift``
+     - ``SCAN_SHIFT FAIL chain 3 has 712 flops and 1 inverting cells, 712 and 0``
+   * - ``scan_long``
+     - ``make scan-shift``
+     - ``SCAN_SHIFT FAIL chain 3 has 713 flops and 0 inverting cells, 712 and 0``
+   * - ``tight_margins``
+     - ``make margin-table``
+     - ``MARGIN_TABLE FAIL ... at most 45.4 ps above signed-off slack (margin 10 ps)``
+
+The RC fit cannot stand as a fault, because a fault's check must pass on the unchanged
+project and the RC fit fails there (``flow-route-2.rst``). Its FAIL line is seen in every run.

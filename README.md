@@ -14,7 +14,9 @@ whole `signoff` run: 29 checks passed, among them setup and hold in both modes a
 corner, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
 crossings, routing, DRC and LVS, and the six faults of the project's own checks
 (runs/signoff-2.rst). A fourth whole run on the same layout, with version 1.6d of the command,
-passed 30 checks, its record check finding each of the 16 recorded figures equal. The DRC
+passed 30 checks, its record check finding each of the 16 recorded figures equal. Ten faults
+of the project's own checks now stand in the configuration, and each is caught
+(runs/check-faults.rst). The DRC
 deck ran on 58 of the die's 289 windows, as the command samples them. Of the project's own
 checks, all pass except the RC fit, which misses its spread target (below, and in
 `signoff/pending`).
@@ -43,7 +45,7 @@ the row names another run.
 | SLVT share of cells | at most 25% | 0.98% | route-2 ECO, `make check-cells` |
 | Static IR drop per rail | at most 3% | VDD 1.29%, VSS 1.34% | route-2 ECO, sign-off run 3 |
 | Idle standard-cell power | at most 15% of full load | 2.79% (0.840 of 30.131 mW) | route-2 ECO, `make idle-power` |
-| Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87 | route-2 ECO, `make scan-shift` |
+| Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87, each as stitched | route-2 ECO, `make scan-shift` |
 | Utilization at floorplan | 47% | 47.00% on a 157.5 x 155.5 um core (1.01:1) | place-3 |
 | Cells | about 50,000 | 64,925 synthesized, 64,775 routed | runs/synth-1.rst, route-2 ECO |
 | Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
@@ -62,7 +64,7 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
 | `make eco` | Hold repair on the routed database, routed again, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC into `build/views/`, with the cell lists, RC table and margin table in `build/views/setup/` |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the scan chains into `build/views/`, with the cell lists, RC table and margin table in `build/views/setup/` |
 | `make rc-table` | The RC fit, written to `flow/fitted_layer_rc.tcl` with its correlation figures |
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
