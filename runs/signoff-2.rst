@@ -71,3 +71,13 @@ figures with ``signoff.csv`` and found each equal to its recorded value::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sutton_rlx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+Run 5, with ten faults
+----------------------
+
+Run 5 judged the same layout at commit 3181215, whose configuration holds the four new faults of
+``check-faults.rst`` and whose scan shift reads the scan definition. It passed, with the same
+figures::
+
+    PASS  faults       10 of 10 items passed, 501 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sutton_rlx: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -15,8 +15,8 @@ corner, clock slew and port skew, static IR drop, gate-level simulation, equival
 crossings, routing, DRC and LVS, and the six faults of the project's own checks
 (runs/signoff-2.rst). A fourth whole run on the same layout, with version 1.6d of the command,
 passed 30 checks, its record check finding each of the 16 recorded figures equal. Ten faults
-of the project's own checks now stand in the configuration, and each is caught
-(runs/check-faults.rst). The DRC
+of the project's own checks now stand in the configuration, and run 5, at commit 3181215, passed
+with each of them caught (runs/check-faults.rst). The DRC
 deck ran on 58 of the die's 289 windows, as the command samples them. Of the project's own
 checks, all pass except the RC fit, which misses its spread target (below, and in
 `signoff/pending`).
