@@ -9,17 +9,14 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 ![Routed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-2.png)
 
 **Status: signed off by the `signoff` command; one own target open.** The layout of flow
-variant `eco` (route-2 with its hold ECO, commit 9c4e894) gave `SIGNOFF PASS` in the third
-whole `signoff` run: 29 checks passed, among them setup and hold in both modes at every
-corner, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
-crossings, routing, DRC and LVS, and the six faults of the project's own checks
-(runs/signoff-2.rst). A fourth whole run on the same layout, with version 1.6d of the command,
-passed 30 checks, its record check finding each of the 16 recorded figures equal. Ten faults
-of the project's own checks now stand in the configuration, and run 5, at commit 3181215, passed
-with each of them caught (runs/check-faults.rst). The DRC
-deck ran on 58 of the die's 289 windows, as the command samples them. Of the project's own
-checks, all pass except the RC fit, which misses its spread target (below, and in
-`signoff/pending`).
+variant `eco` (route-2 with its hold ECO, commit 9c4e894) gave `SIGNOFF PASS` in the fifth
+whole `signoff` run, at commit 3181215 with version 1.6d of the command: 30 checks passed,
+among them setup and hold in both modes at every corner, clock slew and port skew, static IR
+drop, gate-level simulation, equivalence, crossings, routing, DRC and LVS, and the ten faults
+of the project's own checks (runs/signoff-2.rst, runs/check-faults.rst). Runs 3 and 4 gave the
+same figures. The DRC deck ran on 58 of the die's 289 windows, as the command samples them. Of
+the project's own checks, all pass except the RC fit, which misses its spread target (below,
+and in `signoff/pending`).
 
 The RTL is frozen at the content of commit f3b64e8. Its synthesis gives 64,925 cells:
 8,361 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst). The 157.5 x 155.5 um core
