@@ -70,9 +70,8 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 minutes, equal line for line to route-2 and its ECO, with the same `SIGNOFF PASS` and own-check
 figures (runs/rebuild-1.rst). It exits with status 2, from the RC fit.
 
-`.ci/run` installs what it can and runs `make ci`. A clean clone of commit 8dfc8a2 passed it
-(rc 0) in 12 minutes, with CI=true and an empty HOME; its placement met setup at SS by +18.9 ps,
-as route-2's did.
+`.ci/run` installs what it can and runs `make ci`. A clean clone of commit 62ee225 passed it
+(rc 0) in 12 minutes, with CI=true and an empty HOME.
 
 The tools the project needs are on the machine's path: OpenROAD-flow-scripts in `$FLOW_HOME`
 with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (for
