@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+cells = 100000                  # ceiling over the 64,925 cells of the frozen synthesis
 
 [limits]
 ir_drop_pct = 3.0
@@ -88,3 +88,10 @@ min = 8.0
 [[goal]]
 figure = "bench_ingress_to_write_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: 161.784 x 159.84 um die around a 157.464 x 155.52 um core, 47%
+# utilization of the frozen synthesis with scan flops, taps and the eight SRAMs.
+[[goal]]
+figure = "die_area_um2"
+max = 25860
