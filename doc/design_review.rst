@@ -40,7 +40,8 @@ run that covers it. The specification in this folder carries every fix.
        alone overwrote them, and holding them all needed a path from B1 to the arbiters.
      - high
      - Every event owns the write slot two cycles later and a bank takes one event a cycle, so
-       at most three entries are live. Four never fill and the bank never stalls.
+       at most three entries are live. The buffer never fills (row B1 sets it at three entries), and
+       the bank never stalls.
      - Bank Murphi model invariant, and the RTL assertion that a miss finds a free entry in
        every bench run.
    * - R4
@@ -102,7 +103,8 @@ run that covers it. The specification in this folder carries every fix.
      - The start wins. The INIT is ignored and sets STATUS bit 7.
      - Round Murphi model, bench run ``init`` (write before, at and after the start edge).
 
-Work on the RTL and its tests found one more fault, listed here and still open.
+Work on the RTL and its tests found one more fault. Its fix changes the architecture after RTL
+freeze, and the row gives the reason.
 
 .. list-table::
    :header-rows: 1
@@ -116,15 +118,15 @@ Work on the RTL and its tests found one more fault, listed here and still open.
    * - B1
      - Only the entries of the events in B2 and B3 are live, so at most two are live when a miss
        allocates, and the lowest free entry is always 0, 1 or 2. Entry 3 of every pending
-       buffer is never allocated, so its 73 flops (vertex, best,
-       stored and dirty) and its compare logic serve no function.
+       buffer was never allocated, so its 73 flops (vertex, best, stored and dirty) and its
+       compare logic served no function: 584 flops over the eight banks.
      - low
-     - Kept as planned, and the RTL is frozen with it. The plan calls for a four-entry buffer
-       whose fourth entry never fills (R3), and three entries would change that plan. The cost
-       is 584 flops over the eight banks (5.4% of 10,765) and their compare logic, which sits
-       off the critical path.
-     - Mutants on entry 3 survive every bench run (``entry_best[3]``, ``live[3]``) and stay
-       listed as survivors: no test at the ports can see the entry.
+     - The pending buffer has three entries: the two that can be live when a miss allocates,
+       and the new one. A miss still never stalls.
+     - Bank Murphi model at three entries (passes) and at two (fails with a miss that finds no
+       free entry after events to three vertices on consecutive edges). The RTL assertion that
+       a miss finds a free entry holds in every bench run, and the bench run ``hazards``
+       covers the three-vertex case.
 
 The review also recomputed the synthesized area. About 9,000 scan flops put it near 6,400 um2
 and the core near 136 um on a side. The core is set from the first synthesis, so only the

@@ -128,22 +128,22 @@ retry in the next cycle. The value is chosen from the first synthesis (see the r
 Bank pipeline and pending buffer
 --------------------------------
 
-Each bank has a pending buffer of four entries. An entry holds the bank-local vertex (8 bits),
+Each bank has a pending buffer of three entries. An entry holds the bank-local vertex (8 bits),
 ``best`` (the lowest distance offered), ``stored`` (the SRAM's value once read) and a dirty flag.
 Updates to a vertex with a live entry never read the SRAM.
 
 - An event is an allocation (a miss in B1, which issues the read) or a merge (a hit in B1). A
-  merge takes one cycle: an eight-bit match over four entries, a 32-bit compare and a select.
+  merge takes one cycle: an eight-bit match over three entries, a 32-bit compare and a select.
 - In B2 the entry loads ``stored`` from the read half and sets dirty when ``best`` is below it. A
   merge in or after that cycle sets dirty only when it lowers ``best`` below ``stored``.
 - Every event owns the write slot two cycles after it (B3). The slot writes ``best`` and sets the
   bitmap bit only when the entry is dirty. ``stored`` then takes ``best`` and dirty clears.
 - An entry retires when the slot of its last event has passed.
 
-A bank takes at most one event a cycle and so issues at most one write a cycle. An entry lives
-at most three cycles past its last event, so at most three entries are live and four never
-fill. The bank never stalls the crossbar. An RTL assertion checks that a miss always finds a
-free entry.
+A bank takes at most one event a cycle and so issues at most one write a cycle. When a miss
+allocates, only the entries of the events in B2 and B3 can be live, so at most two are, and the
+third entry takes the miss. The bank never stalls the crossbar. An RTL assertion checks that a
+miss always finds a free entry.
 
 Both SRAM ports share the bank's clock. When two vertices share a word (halves 0 and 1), a read
 and a write of that word can meet at one edge. The read then returns undefined data on the bits
@@ -286,6 +286,8 @@ checks the final distances, the bitmap set requests, the order of writes, that n
 the undefined half of a colliding read, that a miss always finds a free entry, and that the
 bank drains. It leaves out the crossbar and merge stages, the scanner and INIT ports, clock
 gating, reset and distances wider than two bits. Its 2.5 million states take under a minute.
+With two entries in place of three it fails: misses to three vertices on consecutive edges leave
+the third without a free entry.
 
 The round model (``model/round.m``) holds two tiles, the sequencer, the router lanes and the
 edge fetcher, with INIT writes and core resets at any step. It checks that no update of a round

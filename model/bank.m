@@ -35,7 +35,7 @@
 --   unknown bits on that half. Only the read vertex's own half is used.
 
 const
-  ENTRIES: 4;
+  ENTRIES: 3;                           -- at 2, misses on three consecutive edges find no entry
   VERTICES: 3;
   DISTANCES: 4;
   BUDGET: 4;

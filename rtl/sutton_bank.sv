@@ -21,7 +21,7 @@ module sutton_bank (
   output logic        clock_request
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 3;  // two live at a miss, and the new one
 
   // PENDING BUFFER
   logic [7:0]         entry_vertex [ENTRIES];

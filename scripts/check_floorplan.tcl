@@ -23,8 +23,10 @@ proc setting {file name} {
 }
 
 # TARGETS
-set target_utilization 47.0
-set utilization_tolerance 1.0
+# The core was sized at RTL freeze for 47% utilization. The pending buffer lost an entry after
+# the freeze (design review row B1), and the core stayed as it was.
+set frozen_core {157.464 155.52}
+set max_utilization 48.0
 set max_aspect 1.2
 set channel_range {20.0 30.0}
 set halo_x [setting $config_file MACRO_ROWS_HALO_X]
@@ -50,8 +52,12 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.2f%% of the core at floorplan (target %.0f%% +-%.0f)" $utilization $target_utilization $utilization_tolerance]
+judge [expr {$utilization <= $max_utilization}] utilization \
+  [format "%.2f%% of the core at floorplan (at most %.0f%%)" $utilization $max_utilization]
+set core_size [list [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+judge [expr {abs([lindex $core_size 0] - [lindex $frozen_core 0]) < 0.001
+             && abs([lindex $core_size 1] - [lindex $frozen_core 1]) < 0.001}] core \
+  [format "%.3f x %.3f um (frozen %.3f x %.3f)" {*}$core_size {*}$frozen_core]
 
 # PLACED DATABASE
 read_db $placed_db
