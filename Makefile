@@ -164,15 +164,16 @@ scan-shift:
 idle-power:
 	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
 
-# rc-table writes the hand-off copy of the fitted table, which the flow does not read.
+# rc-fit judges the flow's table on the final layout and reports a refit beside it. rc-table
+# writes the refit over the flow's table, so every stage must then run again.
 RC_FIT_ARGS = --routed $(ECO_RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.odb \
 	--route-setup flow/scripts/route_layers.tcl
 
 rc-fit:
-	scripts/rc_fit $(RC_FIT_ARGS)
+	scripts/rc_fit $(RC_FIT_ARGS) --evaluate flow/layer_rc.tcl
 
 rc-table:
-	scripts/rc_fit $(RC_FIT_ARGS) --table flow/fitted_layer_rc.tcl --out build/checks/rc_table
+	scripts/rc_fit $(RC_FIT_ARGS) --evaluate "" --table flow/layer_rc.tcl --out build/checks/rc_table
 
 margin-table:
 	scripts/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))

@@ -20,6 +20,10 @@ export MIN_ROUTING_LAYER = $(TECH_MIN_ROUTING_LAYER)
 export MAX_ROUTING_LAYER = $(TECH_MAX_ROUTING_LAYER)
 export MIN_CLK_ROUTING_LAYER = $(TECH_MIN_CLK_ROUTING_LAYER)
 export CTS_BUF_LIST = $(TECH_CLOCK_CELLS)
+# Every estimate before extraction uses the per-layer table fitted to OpenRCX on this block
+# (scripts/rc_fit), in place of the platform's.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/parasitics.tcl
+export SUTTON_LAYER_RC = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # SYNTHESIS
 # Hierarchy is kept down to the smallest unit, so placed cells carry their unit's name.

@@ -1,6 +1,6 @@
 # CLOCK WIRE ESTIMATE
-# The platform estimates clock wires at M4's 51 ohm/um. The tree is routed on M5 and above,
-# which has 19, so the tree builder would otherwise over-buffer it.
+# The tree is routed on M5 and above, so its wires are estimated with M5's row of the fitted
+# table. The platform's clock value is M4's 51 ohm/um, which would over-buffer the tree.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS

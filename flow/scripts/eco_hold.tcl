@@ -16,7 +16,7 @@ set hold_margin 6
 read_db $base/6_final.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS AND CONSTRAINTS
 # The SDC measures port budgets from the propagated clock, so the parasitics come first, and

@@ -1,6 +1,10 @@
 # Buffers added by placement repair get their supplies here.
 global_connect
 
+# The detailed placement step reads the platform's table again after loading.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_file $::env(REPORTS_DIR)/place_summary.rpt
