@@ -52,21 +52,21 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" finish
 
-# HOLD ECO
-# Hold is repaired on the routed database against its extracted parasitics, and the final
-# report and GDS are written again in the flow variant 'eco', which holds the signed-off
+# TIMING ECO
+# Setup and hold are repaired on the routed database against its extracted parasitics, and the
+# final report and GDS are written again in the flow variant 'eco', which holds the signed-off
 # layout.
 eco: final
 	$(MAKE) --no-print-directory eco-layout
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_hold.tcl \
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_repair.tcl \
 		constraints/func.sdc
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
-		SUTTON_BASE_RESULTS=$(RESULTS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_hold.tcl \
+		SUTTON_BASE_RESULTS=$(RESULTS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" do-6_report do-gds

@@ -1,8 +1,8 @@
-# HOLD ECO ON THE ROUTED DATABASE
-# Run by 'make eco' in the flow's environment (ORFS 'run', FLOW_VARIANT eco). Hold is repaired
-# against the extracted parasitics of the routed design at both corners, the new and moved
-# cells are routed incrementally, and the result becomes this variant's 6_1_fill.odb, from
-# which the final report and the GDS are written again.
+# TIMING ECO ON THE ROUTED DATABASE
+# Run by 'make eco' in the flow's environment (ORFS 'run', FLOW_VARIANT eco). Setup and then
+# hold are repaired against the extracted parasitics of the routed design at both corners, the
+# new and moved cells are routed incrementally, and the result becomes this variant's
+# 6_1_fill.odb, from which the final report and the GDS are written again.
 #   SUTTON_BASE_RESULTS  the results folder of the routed run (6_final.odb, .spef, .sdc)
 #   SUTTON_FUNC_SDC      the functional constraints
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -53,6 +53,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_worst repaired
 
