@@ -906,6 +906,31 @@ module sutton_rlx_tb;
   endtask
 
   // HAZARDS
+  // Watches the SRAM writes of the next 30 cycles and checks that there are exactly count of
+  // them, on consecutive edges.
+  task automatic expect_consecutive_writes(int count, string where);
+    longint unsigned writes_before;
+    longint unsigned writes_seen;
+    int first;
+    int span;
+    writes_before = sutton_tb_pkg::write_count;
+    writes_seen = writes_before;
+    first = -1;
+    span = 0;
+    for (int waited = 0; waited < 30; waited++) begin
+      @(negedge clk);
+      if (sutton_tb_pkg::write_count != writes_seen) begin
+        if (first < 0)
+          first = waited;
+        span = waited - first + 1;
+        writes_seen = sutton_tb_pkg::write_count;
+      end
+    end
+    if (writes_seen - writes_before != longint'(count) || span != count)
+      error($sformatf("%s: %0d SRAM writes over %0d cycles, expected %0d on consecutive edges",
+                      where, writes_seen - writes_before, span, count));
+  endtask
+
   // Pending-buffer cases: a stored distance, then 10 and then 7 in relative cycles 0 to 5, on
   // one lane and on two lanes. Every case runs in every bank, one bank at a time, so that it
   // meets entry 0 of each pending buffer.
@@ -916,8 +941,41 @@ module sutton_rlx_tb;
     int stored;
     int hot [$];
     int wide [$];
+    int misses [$];
+    int spread_rows [3] = '{40, 42, 44};
+    int shared_rows [4] = '{48, 50, 49, 52};
+    longint unsigned collisions_before;
     logic [31:0] pattern;
     setup(32'h0000_8000);
+
+    // Misses on consecutive edges
+    // Each miss allocates while the entries of the two events before it are still live. Three
+    // lanes offered in one cycle are granted one a cycle, as is one lane sending back to back.
+    // In the shared word the read of row 49 meets the write of row 48 at one edge.
+    start_round();
+    for (int bank = 0; bank < 8; bank++) begin
+      // Three words on three lanes
+      foreach (spread_rows[k]) begin
+        local_index = 8 * spread_rows[k] + bank;
+        misses.push_back(local_index);
+        send((bank + 3 * k) % 8, owned(local_index), 300 + 10 * bank + k);
+      end
+      expect_consecutive_writes(3, $sformatf("bank %0d misses in three words", bank));
+
+      // Shared word on one lane
+      collisions_before = sutton_tb_pkg::collisions;
+      foreach (shared_rows[k]) begin
+        local_index = 8 * shared_rows[k] + bank;
+        misses.push_back(local_index);
+        send((bank + 5) % 8, owned(local_index), 400 + 10 * bank + k);
+      end
+      expect_consecutive_writes(4, $sformatf("bank %0d misses with a shared word", bank));
+      if (sutton_tb_pkg::collisions != collisions_before + 1)
+        error($sformatf("bank %0d: %0d read and write collisions in the shared word, expected 1",
+                        bank, sutton_tb_pkg::collisions - collisions_before));
+    end
+    finish_traffic_round("consecutive misses");
+    probe_round(misses, "consecutive miss probe");
 
     // Stored distances
     start_round();
