@@ -59,6 +59,83 @@ Units
      - 22
      - Integrated clock gate with test enable
 
+Size
+----
+
+The synthesis of the final RTL (hierarchy kept, LVT and RVT, SLVT barred) has 59,930 cells in
+Yosys's count, 10,165 flops and 7,745 um2 of standard cells beside 2,202 um2 of SRAM. The counts
+below are from the floorplan database, which holds seven cells more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``sutton_merge``
+     - 8
+     - 18,040
+     - 3,608
+     - 2,421.8
+   * - ``sutton_bank``
+     - 8
+     - 15,895
+     - 1,896
+     - 2,012.3
+   * - ``sutton_bitmap``
+     - 1
+     - 9,478
+     - 2,048
+     - 1,215.1
+   * - ``sutton_ingress``
+     - 8
+     - 6,758
+     - 1,432
+     - 880.0
+   * - ``sutton_scanner``
+     - 1
+     - 5,463
+     - 422
+     - 647.4
+   * - ``sutton_crossbar``
+     - 1
+     - 2,579
+     - 456
+     - 342.5
+   * - ``sutton_regs``
+     - 1
+     - 1,170
+     - 195
+     - 153.6
+   * - ``sutton_reg_port``
+     - 1
+     - 334
+     - 87
+     - 45.0
+   * - ``sutton_round``
+     - 1
+     - 137
+     - 19
+     - 15.8
+   * - Clock gates and top
+     -
+     - 83
+     - 2
+     - 11.4
+   * - Total
+     -
+     - 59,937
+     - 10,165
+     - 7,745.1
+
+The total is 20% above the plan's estimate of 50,000 cells. Most of the difference is in two
+units. Each bank's merge stage registers all eight lanes' vertex and distance (X2, 451 flops a
+bank) and reduces them in a two-stage min tree. Each of the bitmap's 2,048 flags drives its
+row's read through an inverter, because the flop that synthesis maps to has only an inverted
+output, and the kept hierarchy leaves about 2,000 of these that a flat synthesis would absorb.
+
 Pipeline
 --------
 
@@ -121,9 +198,13 @@ somewhat higher for eight ports. That gives at least 4.95 updates a cycle agains
 4.5. Distinct vertices spread over all eight banks give 8 a cycle. Duplicates of one vertex in
 one cycle merge into one grant of up to ``MERGE_INPUTS`` lanes.
 
-``MERGE_INPUTS`` is planned at 8 and accepted from 4 to 8, and it moves the size most. At 4,
-throughput on distinct vertices holds, and a larger duplicate burst leaves its extra lanes to
-retry in the next cycle. The value is chosen from the first synthesis (see the run records).
+``MERGE_INPUTS`` is 8. The plan accepted 4 to 8 and expected the width to move the size most,
+but a lane that joins a grant can be any of the eight, so each bank's X2 registers and its min
+tree are the same at any width, and a smaller width only adds the crossbar's limit logic. The
+final RTL synthesized at 4 gives 60,202 cells and 9,972 um2 with the SRAMs, against 59,930 cells
+and 9,946 um2 at 8, and its crossbar grows from 2,579 to 2,851 cells. At 4, throughput on
+distinct vertices would hold, and a larger duplicate burst would leave its extra lanes to retry
+in the next cycle.
 
 Bank pipeline and pending buffer
 --------------------------------

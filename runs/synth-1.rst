@@ -197,3 +197,7 @@ The total is 20% above the planned 50,000 cells. The merge stage's X2 registers 
 (3,608 flops) and the bitmap, whose 2,048 flags each carry an inverter because the slices use
 only an inverted flop output, are the largest units, and neither is sized by the merge width.
 The outline stays as fixed at RTL freeze, so the floorplan's utilization falls from 47% to 44%.
+
+The same RTL with ``VERILOG_TOP_PARAMS="MERGE_INPUTS 4"`` (flow variant ``merge4``, synthesis
+only) gives 60,202 cells and 9,971.7 um2 with the SRAMs, against 59,930 cells and 9,945.5 um2 at
+8. Its crossbar has 2,851 cells against 2,579, and every other unit is the same, so 8 stays.

@@ -12,6 +12,7 @@ module sutton_rlx_tb;
   localparam int WRITE_EDGE = 8;            // SRAM write of an uncontended update
   localparam int TRANSFER_CYCLES = 64;      // clk cycles of a register access and its release
   localparam int ROUND_STEPS = 32;          // round end offsets against a ROUND access
+  localparam int RESET_START_CYCLES = 20;   // clk cycles from rst_n rising to a held start
 
   string test_name;
   int unsigned seed;
@@ -1076,6 +1077,86 @@ module sutton_rlx_tb;
     probe_round(wide, "wide distance probe");
   endtask
 
+  // START OFFERED DURING A ROUND
+  // The sequencer raises round_start_valid in RELAX, FLUSH or DRAIN of the running round and
+  // holds it. The updates all go to one bank, so that a backlog keeps the tile in FLUSH for
+  // about 20 cycles, and the edge fetcher takes 20% of the beats, so DRAIN lasts some 500.
+  task automatic early_start_round(int phase);
+    string where;
+    int local_index;
+    int starts_before;
+    int ends_before;
+    int accepted_before;
+    int seen_after;
+    logic [31:0] value;
+    where = $sformatf("start offered in %s", phase == PHASE_RELAX ? "RELAX" :
+                      phase == PHASE_FLUSH ? "FLUSH" : "DRAIN");
+
+    // Round with a large frontier
+    start_round();
+    for (int row = 0; row < 240; row++) begin
+      local_index = 8 * row + phase;
+      send(row % 8, owned(local_index), model.distance[local_index] >> 1);
+    end
+    starts_before = start_count;
+    ends_before = end_count;
+
+    fork
+      // Early start
+      begin
+        if (phase == PHASE_RELAX) begin
+          wait_clk(20);
+        end else if (phase == PHASE_FLUSH) begin
+          while (!round_end_valid)
+            @(negedge clk);
+          wait_clk(2);
+          if (front_valid != 0 || frontier_seen.size() != 0)
+            error({where, ": the frontier had started before the start was raised"});
+        end else begin
+          while (frontier_seen.size() == 0 && end_count == ends_before)
+            @(negedge clk);
+        end
+        start_round();
+      end
+
+      // Round end with the frontier held back
+      begin
+        wait_lanes_idle();
+        front_ready_percent = 20;
+        end_round();
+        front_ready_percent = 100;
+      end
+
+      // CHANGED_COUNT in DRAIN
+      begin
+        while (frontier_accepted < 8 && end_count == ends_before)
+          @(negedge clk);
+        accepted_before = frontier_accepted;
+        reg_read(ADDR_CHANGED_COUNT, value);
+        seen_after = frontier_seen.size();
+        if (end_count != ends_before)
+          error({where, ": CHANGED_COUNT read did not complete in DRAIN"});
+        else if (value < accepted_before || value > seen_after)
+          error($sformatf("%s: CHANGED_COUNT %0d in DRAIN, %0d to %0d entries sent", where, value,
+                          accepted_before, seen_after));
+      end
+    join
+
+    // One start, after the end
+    if (start_count != starts_before + 1)
+      error($sformatf("%s: %0d start transfers", where, start_count - starts_before));
+    if (start_time <= end_time)
+      error($sformatf("%s: start taken at %0.3f ns, round end at %0.3f ns", where, start_time,
+                      end_time));
+    wait_clk(4);
+    check_registers({where, ", next round open"});
+
+    // Next round
+    for (int i = 0; i < 100; i++)
+      send(random_below(8), owned(random_below(VERTICES)), random_distance() >> 4, random_below(2));
+    finish_traffic_round({where, ", next round"});
+  endtask
+
   // OWNERSHIP AND UPDATES IN IDLE
   task automatic test_ownership();
     int counts [$] = '{1000, 0, 32'hFFF, 32'h1801, 32'h801, 32'h800, 1};
@@ -1130,6 +1211,10 @@ module sutton_rlx_tb;
       wait_clk(10);
       check_registers($sformatf("traffic across transfers %0d", round));
     end
+
+    // Start offered during a round
+    for (int phase = PHASE_RELAX; phase <= PHASE_DRAIN; phase++)
+      early_start_round(phase);
   endtask
 
   // FRONTIER BACKPRESSURE
@@ -1331,6 +1416,7 @@ module sutton_rlx_tb;
   // INIT AGAINST THE START TRANSFER
   task automatic test_init();
     int marks [$];
+    int start_offsets [4] = '{0, 1, 60, 126};
     longint unsigned writes_before;
     realtime request_time;
     logic [31:0] value;
@@ -1385,6 +1471,80 @@ module sutton_rlx_tb;
         send(random_below(8), owned(random_below(VERTICES)), random_distance() >> round, random_below(2));
       finish_traffic_round($sformatf("rounds after INIT %0d", round));
     end
+
+    // Start held through INIT
+    // The start is raised at each offset after round_start_ready has fallen for the INIT, and
+    // CHANGED_COUNT is read while it waits. The INIT is not a round, so the count of the last
+    // round must stay.
+    foreach (start_offsets[k]) begin
+      string where;
+      int local_index;
+      int starts_before;
+      int changed;
+      int waited;
+      where = $sformatf("start held from INIT cycle %0d", start_offsets[k]);
+
+      // Last round with a frontier
+      start_round();
+      for (int i = 0; i < 60; i++) begin
+        local_index = random_below(VERTICES);
+        send(random_below(8), owned(local_index), model.distance[local_index] >> 1, random_below(2));
+      end
+      finish_traffic_round({where, ", set-up"});
+      changed = int'(model.changed_count);
+      if (changed == 0)
+        error({where, ": set-up round left no frontier"});
+      writes_before = sutton_tb_pkg::init_write_count;
+      starts_before = start_count;
+
+      // INIT, held start and read
+      fork
+        reg_write_raw(ADDR_CONTROL, 32'h1);
+        begin
+          waited = 0;
+          while (round_start_ready) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 2 * TRANSFER_CYCLES) begin
+              error({where, ": round_start_ready stayed high after CONTROL.INIT"});
+              break;
+            end
+          end
+          model.init_begin();
+          fork
+            begin
+              wait_clk(start_offsets[k]);
+              start_round();
+            end
+            begin
+              reg_read(ADDR_CHANGED_COUNT, value);
+              if (start_count != starts_before)
+                error({where, ": CHANGED_COUNT read did not complete during INIT"});
+              else if (value != changed)
+                error($sformatf("%s: CHANGED_COUNT %0d during INIT, model %0d", where, value,
+                                changed));
+            end
+          join
+        end
+      join
+
+      // Start after the last INIT write
+      if (sutton_tb_pkg::init_write_count - writes_before < 1024)
+        error($sformatf("%s: %0d INIT writes", where, sutton_tb_pkg::init_write_count - writes_before));
+      if (start_count != starts_before + 1)
+        error($sformatf("%s: %0d start transfers", where, start_count - starts_before));
+      if (start_time <= sutton_tb_pkg::last_init_write_time)
+        error($sformatf("%s: start taken at %0.3f ns, last INIT write at %0.3f ns", where,
+                        start_time, sutton_tb_pkg::last_init_write_time));
+      model.init_done();
+      check_registers({where, ", round open"});
+
+      // Round after INIT
+      for (int i = 0; i < 200; i++)
+        send(random_below(8), owned(random_below(VERTICES)), random_distance(), random_below(2));
+      finish_traffic_round({where, ", round"});
+    end
+
     run_init("INIT between rounds");
     reg_read(ADDR_STATUS, value);
     probe_round(marks, "probe after INIT");
@@ -1482,6 +1642,55 @@ module sutton_rlx_tb;
       wait_clk(20);
       core_reset_with_access(cycles, 32'h0005_0000, 3 * pass);
       recover("reset in IDLE");
+    end
+
+    // Start held from the first cycles after a reset
+    // round_start_valid rises during the reset (offset -1), with rst_n or up to three cycles
+    // later, and is held. Updates to vertices outside the default range arrive at the same time,
+    // so the counters show the phase at each of their edges: dropped before the start, misrouted
+    // after it.
+    for (int offset = -1; offset < 4; offset++) begin
+      string where;
+      int starts_before;
+      int waited;
+      where = $sformatf("start held from cycle %0d after a core reset", offset);
+      starts_before = start_count;
+
+      // Reset with the start raised
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_clk(CORE_RESET_CYCLES - 2);
+      if (offset < 0)
+        round_start_valid = 1'b1;
+      wait_clk(2);
+      rst_n = 1'b1;
+      for (int lane = 0; lane < 8; lane++)
+        send(lane, 32'h0040_0000 + 32'(lane), 20 + lane, lane);
+      if (offset > 0)
+        wait_clk(offset);
+      round_start_valid = 1'b1;
+
+      // Start transfer
+      waited = 0;
+      while (start_count == starts_before) begin
+        @(negedge clk);
+        waited++;
+        if (waited > RESET_START_CYCLES) begin
+          error($sformatf("%s: no start transfer in %0d cycles", where, RESET_START_CYCLES));
+          break;
+        end
+      end
+      round_start_valid = 1'b0;
+      if (start_count != starts_before + 1)
+        error($sformatf("%s: %0d start transfers", where, start_count - starts_before));
+      wait_lanes_idle();
+      wait_clk(4);
+      check_registers({where, ", round open"});
+
+      // Round end and a full round after INIT
+      end_round();
+      check_registers({where, ", round end"});
+      recover(where);
     end
     reg_read(ADDR_STATUS, value);
   endtask
