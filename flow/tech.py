@@ -22,8 +22,11 @@ EXTRA_DONT_USE = [
     ("FAx1_ASAP7_75t_*", "slow multi-output adder cell"),
 ]
 
+# SLVT cap of the leakage budget, as a share of cells (fill, decap and taps not counted); the
+# cell report holds the layout to it
+SLVT_CAP_PERCENT = 25
 # SLVT is kept out of synthesis, so only timing repair can bring it in
-SYNTH_ONLY_DONT_USE = [("*_ASAP7_75t_SL", "SLVT is left to repair, under the 25% cap")]
+SYNTH_ONLY_DONT_USE = [("*_ASAP7_75t_SL", "SLVT is left to repair, under the %d%% cap" % SLVT_CAP_PERCENT)]
 
 # SLVT clock buffers: with LVT the tree's insertion delay was 345 ps on average at SS against
 # a 350 ps limit; SLVT took 38 ps off it.
@@ -156,12 +159,14 @@ def main():
         handle.write("TECH_MIN_ROUTING_LAYER = %s\n" % SIGNAL_LAYERS[0])
         handle.write("TECH_MAX_ROUTING_LAYER = %s\n" % SIGNAL_LAYERS[1])
         handle.write("TECH_MIN_CLK_ROUTING_LAYER = %s\n" % CLOCK_LAYERS[0])
+        handle.write("TECH_SLVT_CAP_PERCENT = %d\n" % SLVT_CAP_PERCENT)
     with open(os.path.join(args.out, "tech.rpt"), "w") as handle:
         handle.write("platform don't-use: %s\n" % " ".join(base))
         handle.write("added don't-use:\n  %s\n" % "\n  ".join(notes))
         handle.write("synthesis only: %s\n" % " ".join(p for p, _ in SYNTH_ONLY_DONT_USE))
         handle.write("clock cells: %s\n" % " ".join(CLOCK_CELLS))
         handle.write("hold buffers: %s\n" % " ".join(HOLD_BUFFERS))
+        handle.write("SLVT cap: %d%% of cells\n" % SLVT_CAP_PERCENT)
         handle.write("signal layers: %s-%s, supply layers %s-%s\n" % (SIGNAL_LAYERS + SUPPLY_LAYERS))
         handle.write("%s.lib: %s\n" % (SRAM, "added " + " ".join(added) if added else "kit view has every LEF pin"))
     print(open(os.path.join(args.out, "tech.rpt")).read(), end="")

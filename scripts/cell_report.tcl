@@ -1,9 +1,12 @@
-# openroad -no_init -exit scripts/cell_report.tcl, with ODB_FILE in the environment and
-# optionally REPORT_FILE. Prints one line, CELL_REPORT PASS or CELL_REPORT FAIL.
-
-set slvt_limit 25.0
+# openroad -no_init -exit scripts/cell_report.tcl, with ODB_FILE and SLVT_CAP_PERCENT (the
+# technology set-up's TECH_SLVT_CAP_PERCENT) in the environment and optionally REPORT_FILE.
+# Prints one line, CELL_REPORT PASS or CELL_REPORT FAIL.
 
 if {[catch {
+  if {![info exists ::env(SLVT_CAP_PERCENT)] || ![string is double -strict $::env(SLVT_CAP_PERCENT)]} {
+    error "SLVT_CAP_PERCENT is not set to a number"
+  }
+  set slvt_limit [expr {double($::env(SLVT_CAP_PERCENT))}]
   set odb_file $::env(ODB_FILE)
   set report_file [expr {[info exists ::env(REPORT_FILE)] ? $::env(REPORT_FILE) : "build/checks/cell_report.rpt"}]
   file mkdir [file dirname $report_file]
@@ -104,7 +107,7 @@ if {[catch {
   close $report
   puts [exec cat $report_file]
 
-  set figures [format "SLVT %.2f%% of %d cells (limit %.0f%%), utilization %.2f%%, %d units" \
+  set figures [format "SLVT %.2f%% of %d cells (limit %g%%), utilization %.2f%%, %d units" \
     $slvt_share $cells $slvt_limit $utilization [expr {[dict size $units] - 1}]]
   if {$slvt_share > $slvt_limit} {
     puts "CELL_REPORT FAIL $figures"

@@ -1,8 +1,9 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# Run by 'make eco' in the flow's environment (ORFS 'run', FLOW_VARIANT eco). Setup and then
-# hold are repaired against the extracted parasitics of the routed design at both corners, the
-# new and moved cells are routed incrementally, and the result becomes this variant's
-# 6_1_fill.odb, from which the final report and the GDS are written again.
+# Run by 'make eco' in the flow's environment (ORFS 'run', FLOW_VARIANT eco). Slew and
+# capacitance, then setup, then hold are repaired against the extracted parasitics of the
+# routed design at both corners, the new and moved cells are routed incrementally, and the
+# result becomes this variant's 6_1_fill.odb, from which the final report and the GDS are
+# written again.
 #   SUTTON_BASE_RESULTS  the results folder of the routed run (6_final.odb, .spef, .sdc)
 #   SUTTON_FUNC_SDC      the functional constraints
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,82 +38,81 @@ proc report_worst {label} {
     set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
     puts [format "eco %s: %s at %s %.1f ps" $label $name $scene [sta::time_sta_ui $worst]]
   }
+  puts [format "eco %s: %d pins over their slew limit, %d over their capacitance limit" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 report_worst before
 report_checks -scenes fast -path_delay min -group_path_count 10 -format end
 
-# REPAIR
-set placed [dict create]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-report_worst repaired
-
-# New cells get a site of room on each side, so that their pins and their neighbours' stay
-# reachable: without it, the router left 13 shorts around new hold buffers in the dense lane
-# registers by the west edge.
-set padded {}
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
-    lappend padded [sta::find_instance [string map {\\ {}} [$inst getName]]]
+# ROUTING OF THE CHANGES
+# Only new and resized cells move, and every net on a cell that is new or moved loses its wires
+# and is routed again.
+proc snapshot {block} {
+  set placed [dict create]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-if {[llength $padded] > 0} {
-  set_placement_padding -instances $padded -left 1 -right 1
+  return [list $placed $masters]
 }
 
-# Only new and resized cells move: the others are locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Every net on a new cell or on a cell that moved loses its wires and is routed again.
-set rerouted 0
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
-    continue
-  }
-  if {![dict exists $placed $name]} {
-    if {[incr new_cells] <= 10} {
-      puts "eco: new cell $name [[$inst getMaster] getName]"
+proc place_changes {block placed masters} {
+  # New cells get a site of room on each side, so that their pins and their neighbours' stay
+  # reachable: without it, the router left 13 shorts around new hold buffers in the dense lane
+  # registers by the west edge.
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      lappend padded [sta::find_instance [string map {\\ {}} [$inst getName]]]
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
+  # The others are locked while the new and resized cells are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set rerouted 0
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    if {![dict exists $placed $name]} {
+      if {[incr new_cells] <= 10} {
+        puts "eco: new cell $name [[$inst getMaster] getName]"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
   }
+  puts "eco: $new_cells new cells, $rerouted nets to route again"
 }
-puts "eco: $new_cells new cells, $rerouted nets to route again"
-global_route -end_incremental
+
 # A routed design can stop the router on a pin that lost its access point (DRT-1231). That
 # net's wires are then removed too and the router runs again, at most three times.
 proc route_eco {block} {
@@ -152,32 +152,73 @@ proc route_eco {block} {
   return [lmap entry $nets {string range $entry 4 end}]
 }
 
-# Nets left in a violation lose their wires and are routed again, at most twice.
+proc route_changes {block} {
+  # Nets left in a violation lose their wires and are routed again, at most twice.
+  for {set round 0} {1} {incr round} {
+    set violating [route_eco $block]
+    if {[llength $violating] == 0} {
+      puts "eco: detailed route clean"
+      break
+    }
+    if {$round >= 2} {
+      puts "eco: WARNING detailed route left violations on [llength $violating] nets: [lrange $violating 0 9]"
+      break
+    }
+    set cleared 0
+    foreach name $violating {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: $cleared nets in violations routed again"
+  }
+}
+
+# REPAIR
+# Round 0 repairs on the routed run's SPEF. Each later round extracts the routed result
+# (OpenRCX, as the final report does) and repairs slew and capacitance again where the
+# extraction shows a miss, at most twice: the estimate of a new net can be short of its routed
+# resistance (a 112-sink bitmap net read 375 ps of slew routed behind a buffer that
+# repair_design had judged enough).
+# The slew margin of 20% covers that estimate: at 20%, route-3 had the same single net to
+# repair as at 0%.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+define_process_corner -ext_model_index 0 X
 for {set round 0} {1} {incr round} {
-  set violating [route_eco $block]
-  if {[llength $violating] == 0} {
-    puts "eco: detailed route clean"
+  lassign [snapshot $block] placed masters
+  global_route -start_incremental
+  repair_design -slew_margin 20 -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  report_worst "repaired $round"
+  place_changes $block $placed $masters
+  global_route -end_incremental
+  route_changes $block
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set round_spef $::env(RESULTS_DIR)/eco_round.spef
+  write_spef $round_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $round_spef
+  }
+  report_worst "extracted $round"
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
   if {$round >= 2} {
-    puts "eco: WARNING detailed route left violations on [llength $violating] nets: [lrange $violating 0 9]"
+    puts "eco: WARNING slew or capacitance misses remain after $round rounds"
     break
   }
-  set cleared 0
-  foreach name $violating {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: $cleared nets in violations routed again"
 }
-report_worst routed
+file delete $::env(RESULTS_DIR)/eco_round.spef
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

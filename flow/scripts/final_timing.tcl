@@ -24,6 +24,8 @@ foreach {scene side label} {slow max "setup at SS" fast max "setup at FF" slow m
   set total [sta::total_negative_slack_scene_cmd $scene_object $side]
   puts $report [format "%-12s WNS %8.1f ps  TNS %10.1f ps" $label [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 }
+puts $report [format "slew limit   %8d pins over" [sta::max_slew_violation_count]]
+puts $report [format "cap limit    %8d pins over" [sta::max_capacitance_violation_count]]
 
 # CELLS
 set cells 0
