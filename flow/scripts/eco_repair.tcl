@@ -3,7 +3,7 @@
 # capacitance, then setup, then hold are repaired against the extracted parasitics of the
 # routed design at both corners, the new and moved cells are routed incrementally, and the
 # result becomes this variant's 6_1_fill.odb, from which the final report and the GDS are
-# written again.
+# written again. An extraction of the result then stops the stage on a slew or capacitance miss.
 #   SUTTON_BASE_RESULTS  the results folder of the routed run (6_final.odb, .spef, .sdc)
 #   SUTTON_FUNC_SDC      the functional constraints
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -181,49 +181,44 @@ proc route_changes {block} {
 }
 
 # REPAIR
-# Round 0 repairs on the routed run's SPEF. Each later round extracts the routed result
-# (OpenRCX, as the final report does) and repairs slew and capacitance again where the
-# extraction shows a miss, at most twice: the estimate of a new net can be short of its routed
-# resistance (a 112-sink bitmap net read 375 ps of slew routed behind a buffer that
-# repair_design had judged enough).
-# The slew margin of 20% covers that estimate: at 20%, route-3 had the same single net to
-# repair as at 0%.
+# The routed run's SPEF times the repair. The slew margin of 20% covers the estimate of the
+# nets that the repair creates: a 112-sink bitmap net read 375 ps of slew, routed behind a
+# buffer that repair_design had judged enough with no margin. On route-3's SPEF a 20% margin
+# found the same single net to repair as none.
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-define_process_corner -ext_model_index 0 X
-for {set round 0} {1} {incr round} {
-  lassign [snapshot $block] placed masters
-  global_route -start_incremental
-  repair_design -slew_margin 20 -verbose
-  repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  report_worst "repaired $round"
-  place_changes $block $placed $masters
-  global_route -end_incremental
-  route_changes $block
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set round_spef $::env(RESULTS_DIR)/eco_round.spef
-  write_spef $round_spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $round_spef
-  }
-  report_worst "extracted $round"
-  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    break
-  }
-  if {$round >= 2} {
-    puts "eco: WARNING slew or capacitance misses remain after $round rounds"
-    break
-  }
-}
-file delete $::env(RESULTS_DIR)/eco_round.spef
+lassign [snapshot $block] placed masters
+global_route -start_incremental
+repair_design -slew_margin 20 -verbose
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_worst repaired
+place_changes $block $placed $masters
+global_route -end_incremental
+route_changes $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {5_route.sdc 6_1_fill.sdc 6_final.sdc} {
   file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/$name
+}
+
+# EXTRACTION CHECK
+# OpenRCX on the result, as the final report runs it, after the database is written: the
+# extraction drops the router's patches from the database in memory. A slew or capacitance
+# miss stops the stage.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set check_spef $::env(RESULTS_DIR)/eco_check.spef
+write_spef $check_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $check_spef
+}
+file delete $check_spef
+report_worst extracted
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  error "eco: slew or capacitance misses remain after extraction"
 }
