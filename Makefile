@@ -89,13 +89,22 @@ views: eco
 		VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION)
 	VIEW=liberty VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/func_view.sdc \
 		VIEW_LIBS="$(call orfs_value,FAST_LIB_FILES)" $(VIEW_SESSION)
+	scripts/view_figures --views $(VIEWS) --sdc constraints/func.sdc --out $(VIEWS)/sutton_rlx_ports.txt
 	for mode in func shift; do \
 		VIEW=sdc VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
 			VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) || exit 1; \
 	done
 	mkdir -p $(VIEWS)/setup
-	cp $(TECH_DIR)/tech.mk flow/fitted_layer_rc.tcl flow/setup_margins.mk $(VIEWS)/setup/
-	ls -l $(VIEWS)
+	cd $(TECH_DIR) && cp tech.mk tech.rpt dont_use.txt clock_cells.txt hold_buffers.txt $(VIEWS)/setup/
+	cp flow/layer_rc.tcl flow/setup_margins.mk $(VIEWS)/setup/
+	rm -rf $(VIEWS)/setup/rc_fit $(VIEWS)/setup/margin_table
+	scripts/rc_fit $(RC_FIT_ARGS) --evaluate flow/layer_rc.tcl --out $(VIEWS)/setup/rc_fit \
+		--table $(VIEWS)/setup/rc_fit/refit_layer_rc.tcl > $(VIEWS)/setup/rc_fit.log 2>&1 || true
+	grep -h '^RC_FIT' $(VIEWS)/setup/rc_fit.log
+	test -s $(VIEWS)/setup/rc_fit/rc_fit.rpt
+	scripts/margin_table --signed-off $(ECO_RESULTS)/6_final.odb --spef $(SLOW_SPEF) \
+		--out $(VIEWS)/setup/margin_table
+	ls -l $(VIEWS) $(VIEWS)/setup
 
 # SIGN-OFF
 # The own checks run after the command, each to its own PASS or FAIL line, and all run even
@@ -150,7 +159,8 @@ xcheck:
 xcheck-netlist:
 	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v
 
-check-cells:
+check-cells: tech
+	SLVT_CAP_PERCENT=$(call dont_use,TECH_SLVT_CAP_PERCENT) \
 	ODB_FILE=$(CHECK_DB) REPORT_FILE=build/checks/cell_report.rpt \
 		openroad -no_init -exit -threads 4 scripts/cell_report.tcl
 

@@ -17,7 +17,7 @@ Edges and pins
      - Pins
      - Neighbour
    * - West
-     - ``upd_*`` (520 pins)
+     - ``upd_*`` (528 pins)
      - Network router
    * - East
      - ``front_*`` (264 pins)
@@ -26,13 +26,11 @@ Edges and pins
      - ``clk`` at the centre, ``rst_n``, ``round_*``, ``reg_*``
      - Clock spine, sequencer, register ring
    * - South
-     - ``scan_*``
+     - ``scan_*``, with ``scan_en`` at the centre
      - Scan controller
 
-Signals use M1 to M7 inside the tile. M8 and M9 carry power, and the M9 straps, 1.6 um wide
-and a VDD and VSS pair every 10.8 um, are the tile's supply pins (VDD and VSS). The tile's own
-static drop is 1.29% on VDD and 1.34% on VSS with every M9 strap an ideal source; the chip's
-bumps add their own.
+Signals use M1 to M7 inside the tile. M8 and M9 carry only power, and the M9 straps are the
+tile's supply pins (see Power and supply pins below).
 
 Timing at the boundary
 ----------------------
@@ -41,36 +39,236 @@ Port budgets count from the mean clock arrival at the tile's registers. The chip
 must therefore deliver ``clk`` so that the neighbours' registers and the tile's port registers
 see the same mean edge, within the skew that the chip allows.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Interface
-     - Outside the tile
-     - Notes
-   * - ``upd_*``
-     - 400 ps
-     - Inputs and outputs, on ``clk``
-   * - ``front_*``
-     - 500 ps
-     - On ``clk``
-   * - ``round_*``, ``rst_n``
-     - 450 ps
-     - On ``clk``
-   * - ``reg_*``
-     - 4 ns
-     - On ``reg_clk``
-   * - ``scan_*``
-     - 4 ns
-     - Shift at 100 MHz, ``scan_en`` high
-   * - Every input
-     - ``BUFx2_ASAP7_75t_L``
-     - Driving cell
-   * - Every output
-     - 5 fF
-     - Load
+In the functional mode ``clk`` has a 1,000 ps period and ``reg_clk`` 10,000 ps. The budget of
+each port group stands beside its figures in the next section. Every minimum delay is 0 ps.
+The scan ports have 500 ps in this mode, and ``scan_en``, ``scan_in[15]`` and ``scan_out[15]``
+count from ``reg_clk``. In the shift mode both clocks run at 100 MHz and every port has 4 ns on
+its own clock. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF in
+both modes.
 
 ``reg_clk`` is asynchronous to ``clk``. The tile bounds its own crossings to one core period.
+
+Figures at the ports
+--------------------
+
+The table gives what the chip's timing sees of one tile. It is read from the Liberty views of
+route-3 with its ECO (flow variant ``eco``, the layout of release 1.0) by
+``scripts/view_figures``, which ``make views`` runs into ``build/views/sutton_rlx_ports.txt``.
+The rows follow the order of that file.
+
+The views count every arc from the clock pin, while the SDC counts the budgets from the mean
+clock arrival at the registers. Each room therefore adds the tile's insertion delay, and takes
+whichever end of the view's clock tree path leaves it smaller, because the mean lies between
+the two. An input meets setup when the max tree path, its max delay and its setup fit in the
+period, and meets hold when the min tree path and its min delay cover its hold. An output meets
+setup when its latest clock-to-output is within the period less its max delay plus the min tree
+path, and meets hold when its earliest clock-to-output and its min delay cover the max tree
+path. The insertion delays are those of the rising edge, on which every register is clocked.
+Times are in ps and positive room is met. Room leaves out the uncertainty of 30 ps for setup
+and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 12 12 12
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+     - Room at SS
+     - Room at FF
+   * - ``clk`` insertion delay, min to max tree path
+     -
+     - 195.8 to 252.0
+     - 130.3 to 165.9
+     -
+     -
+   * - ``reg_clk`` insertion delay, min to max tree path
+     -
+     - 47.4 to 55.0
+     - 31.3 to 37.3
+     -
+     -
+   * - ``upd_*`` inputs, worst setup
+     - 400 max on ``clk``
+     - 178.3
+     - 56.5
+     - +169.7
+     - +377.6
+   * - ``upd_*`` inputs, worst hold
+     - 0 min
+     - 151.6
+     - 116.2
+     - +44.2
+     - +14.1
+   * - ``front_ready``, worst setup
+     - 500 max on ``clk``
+     - 162.4
+     - 67.5
+     - +85.6
+     - +266.6
+   * - ``front_ready``, worst hold
+     - 0 min
+     - 134.0
+     - 103.7
+     - +61.8
+     - +26.6
+   * - ``round_*_valid`` and ``rst_n``, worst setup
+     - 450 max on ``clk``
+     - 103.3
+     - 18.9
+     - +194.7
+     - +365.2
+   * - ``round_*_valid`` and ``rst_n``, worst hold
+     - 0 min
+     - 134.2
+     - 100.6
+     - +61.5
+     - +29.7
+   * - ``reg_*`` inputs, worst setup
+     - 4000 max on ``reg_clk``
+     - 302.9
+     - 159.5
+     - +5642.1
+     - +5803.2
+   * - ``reg_*`` inputs, worst hold
+     - 0 min
+     - 1.4
+     - 11.5
+     - +46.0
+     - +19.8
+   * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
+     - 500 max on ``clk``
+     - -89.4
+     - -79.5
+     - +337.4
+     - +413.6
+   * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
+     - 0 min
+     - 180.8
+     - 118.5
+     - +15.0
+     - +11.8
+   * - ``scan_in[15]`` and ``scan_en``, worst setup
+     - 500 max on ``reg_clk``
+     - 250.8
+     - 161.1
+     - +9194.2
+     - +9301.6
+   * - ``scan_in[15]`` and ``scan_en``, worst hold
+     - 0 min
+     - 11.9
+     - 4.6
+     - +35.5
+     - +26.7
+   * - ``upd_ready``, latest clock-to-output
+     - 400 max on ``clk``
+     - 415.2
+     - 243.7
+     - +380.6
+     - +486.6
+   * - ``upd_ready``, earliest clock-to-output
+     - 0 min
+     - 371.5
+     - 224.3
+     - +119.5
+     - +58.4
+   * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
+     - 500 max on ``clk``
+     - 454.2
+     - 266.3
+     - +241.6
+     - +364.0
+   * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
+     - 0 min
+     - 346.3
+     - 212.5
+     - +94.4
+     - +46.6
+   * - ``round_*_ready``, latest clock-to-output
+     - 450 max on ``clk``
+     - 356.2
+     - 215.2
+     - +389.5
+     - +465.1
+   * - ``round_*_ready``, earliest clock-to-output
+     - 0 min
+     - 342.8
+     - 209.8
+     - +90.8
+     - +43.9
+   * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
+     - 4000 max on ``reg_clk``
+     - 192.6
+     - 104.2
+     - +5854.9
+     - +5927.1
+   * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
+     - 0 min
+     - 158.5
+     - 89.1
+     - +103.5
+     - +51.8
+   * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
+     - 500 max on ``clk``
+     - 436.7
+     - 259.7
+     - +259.1
+     - +370.6
+   * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
+     - 0 min
+     - 321.3
+     - 198.4
+     - +69.3
+     - +32.5
+   * - ``scan_out[15]``, latest clock-to-output
+     - 500 max on ``reg_clk``
+     - 243.0
+     - 138.8
+     - +9304.4
+     - +9392.5
+   * - ``scan_out[15]``, earliest clock-to-output
+     - 0 min
+     - 238.4
+     - 137.5
+     - +183.4
+     - +100.2
+
+Every port group has room at both corners. The tightest setup is on ``front_ready`` at SS,
+whose 85.6 ps leave 55.6 ps after the uncertainty, and the update lanes keep 169.7 ps. No
+output has less than 241.6 ps of setup room. For hold the scan inputs on ``clk`` keep 11.8 ps
+at FF, 3.8 ps after the uncertainty, and the update inputs 14.1 ps, 6.1 ps after it. No output
+has less than 32.5 ps of hold room.
+
+The views leave the driver at each input to the chip. Timed in the project's own set-up on the
+same layout (``scripts/sta_setup.tcl``, SS, extracted SPEF), the worst ``front_ready`` path,
+from ``front_ready[1]`` through the hold buffer on that input to ``u_scanner/emit_bits[6]``,
+has +25.0 ps of setup slack with the SDC's ``BUFx2_ASAP7_75t_L`` driver and +38.1 ps without
+it, both with the uncertainty. The driver thus takes 13.1 ps. The other 17.5 ps between +38.1 ps
+and the table's 55.6 ps were not traced: they lie in how the view folds the capture clock and
+the 5% derates into one setup arc and one tree path. The chip should therefore time the
+inputs with its own drivers rather than rely on the room in the table.
+
+The scan inputs on ``clk`` have the least hold room, 15.0 ps at SS and 11.8 ps at FF, and these
+figures take the earliest register of the tree as the mean. The sign-off timing, which counts
+from the register nearest the mean, gave +28.0 ps of hold slack at SS on ``scan_in[14]`` with
+the uncertainty included (sign-off run 9). The scan controller must keep their minimum delay
+of 0 ps, since the tile has little room beyond it.
+
+The register port keeps more than 5.6 ns of setup room in its 10 ns period, because its budget
+is 4 ns. ``scan_en`` also has setup and hold arcs to ``clk`` in the views, for its paths into
+the ``clk`` flops. The SDC times ``scan_en`` on ``reg_clk`` and bounds those paths by the
+crossing limit of one core period, so they are not compared with a budget.
+
+The chip's tree must drive ``clk`` into a pin of 13.9 fF (14.4 fF at FF) and ``reg_clk`` into
+2.9 fF (3.1 fF at FF). The views are written without the SDC's driving cell, so their tree
+paths start from a sharp edge at the pin, and a slower edge from the chip's tree adds to them.
+The clock check of the same layout (``make check-clock``), which drives ``clk`` through
+``BUFx2_ASAP7_75t_L`` as the SDC does, measured 259.3 to 309.0 ps at SS over every sink against
+the specification's 350 ps, with 49.7 ps of skew against 80 ps. Against the insertion delay
+budget of 350 ps, the view's 252.0 ps leave 98 ps for the chip's own driver and edge, and the
+check's 309.0 ps leave 41 ps. The chip should check the insertion delay with its own driver, for
+example by timing the tile flat with the netlist and SPEF.
 
 Clocks and resets
 -----------------
@@ -100,20 +298,214 @@ an ordering fault outside the tile.
 
 After a core reset of any tile the search restarts from step 2 on every tile.
 
-Power
------
+Power and supply pins
+---------------------
 
-IR analysis assumes 5 mW for each SRAM, reading and writing every cycle. The tile's own static
-drop is held to 3% on each rail. The chip adds its own grid's drop to it, so the chip's budget
-for the tile's supply pins must take the tile's share into account. Tiles are idle at every round
-barrier: the clock gates stop every unit but round control and the register block in IDLE.
+Tiles are idle at every round barrier. In IDLE the clock gates stop every unit but round
+control and the register block.
+
+The tile's supply pins are its M9 straps, 1.6 um wide and over the full core height, with a
+VDD and VSS pair every 10.8 um. The specification's limit of 3% static drop on each rail is
+measured by the sign-off command with ideal supplies on those straps. Every M9 strap of a net is
+a source at the full supply, and the tile draws the power of the sign-off workload with 5 mW
+added for each SRAM, which reads and writes every cycle. On route-3 with its ECO the drop was
+1.28% on VDD (8.99 mV at the SRAM of bank 2) and 1.34% on VSS (9.38 mV at the SRAM of bank 1),
+in sign-off run 9 (the run record "Whole sign-off runs on route-3"). The chip's own grid and
+bumps drop more before the supply reaches the straps, and the two drops add.
+
+The tile therefore assumes the nominal supply, 0.7 V between VDD and VSS, on every M9 strap,
+with no drop along a strap. Its timing at SS is signed off at 0.63 V at the cells. The chip's
+drop budget for a cell inside the tile must hold the chip's share, up to the straps, and the
+tile's own 3% together: with the tile at its limit of 3%, the chip's grid and bumps get what
+remains of the budget; the tile's measured 1.34% leaves more, but only the 3% is committed.
+The straps must be fed along their length, as the analysis assumes, not from one end.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing views at the slow and fast
-corners (each written in a session of its own), the final netlist, the extracted SPEF and the
-SDC of each mode under ``build/views/``, with the scan chains as stitched (one line a chain, its
-flops in order from ``scan_in``). ``build/views/setup/`` holds the generated technology set-up
-with its cell lists, the fitted RC table and the setup margin table. The flow's scripts and
-settings are in ``flow/``.
+``make views`` writes the views of the layout in flow variant ``eco`` under ``build/views/``
+and copies the set-up under ``build/views/setup/``. The Liberty views are written from
+``build/views/func_view.sdc``, which is the functional SDC without ``set_driving_cell``, because
+``write_timing_model`` would count the port's driver into every arc. That file is not a view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - File
+     - Built by
+     - Corner or mode
+     - Use
+   * - ``sutton_rlx.gds``
+     - ``make eco``, the final stage of ORFS (KLayout), copied
+     - Every mode
+     - Chip assembly, DRC and LVS
+   * - ``sutton_rlx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in an OpenROAD session of its own
+     - Every mode
+     - Floorplan and routing of the chip: outline 161.784 x 159.84 um, pins, M9 supply straps
+   * - ``sutton_rlx_slow.lib``
+     - ``write_timing_model`` in a session with only the SS libraries, the extracted SPEF and
+       ``func_view.sdc``
+     - SS, 0.63 V, 100 C, functional
+     - Chip setup timing with the tile as one cell, clock tree paths
+   * - ``sutton_rlx_fast.lib``
+     - The same with only the FF libraries
+     - FF, functional
+     - Chip hold timing
+   * - ``sutton_rlx.v``
+     - The final netlist of ``make eco``, copied
+     - Every mode
+     - Flat chip timing, gate-level simulation, LVS
+   * - ``sutton_rlx.spef``
+     - OpenRCX in the final stage of ``make eco``, copied
+     - One set of rules for SS and FF
+     - Flat chip timing with the netlist
+   * - ``sutton_rlx_func.sdc``
+     - ``write_sdc`` in a session with the routed database and SPEF, from ``constraints/func.sdc``
+     - Functional
+     - The tile's constraints, each port delay referred to the register nearest the mean arrival
+   * - ``sutton_rlx_shift.sdc``
+     - The same from ``constraints/shift.sdc``
+     - Shift
+     - The tile's constraints in scan shift
+   * - ``sutton_rlx_scan_chains.txt``
+     - Scan stitching in the placement stage (``flow/scripts/scan_stitch.tcl``), copied
+     - Shift
+     - One line a chain: its index, flop count, inverting cells between flops, and its flops
+       from ``scan_in``
+   * - ``sutton_rlx_ports.txt``
+     - ``scripts/view_figures`` on the two Liberty views and ``constraints/func.sdc``
+     - SS and FF, functional
+     - Insertion delay and port figures against the budgets (Figures at the ports)
+   * - ``setup/tech.mk``, ``setup/tech.rpt``, ``setup/dont_use.txt``, ``setup/clock_cells.txt``,
+       ``setup/hold_buffers.txt``
+     - ``make tech``, ``flow/tech.py`` from the installed kit, copied
+     - Every stage
+     - The technology set-up: don't-use lists for synthesis and for later stages, clock cells,
+       hold buffers, the SLVT cap, signal layers M2 to M7 and clock layers from M4, the path of
+       the SRAM view, and the reason for each added pattern
+   * - ``setup/layer_rc.tcl``
+     - ``make rc-table`` (``scripts/rc_fit``, fitted to OpenRCX on route-2 with its ECO),
+       copied from ``flow/layer_rc.tcl``
+     - One table for SS and FF
+     - Per-layer R and C for every estimate before extraction
+   * - ``setup/rc_fit/rc_fit.rpt``
+     - ``scripts/rc_fit`` on the released layout, run by ``make views``
+     - One table for SS and FF
+     - Correlation of ``layer_rc.tcl`` with extraction on the released layout, and a refit
+       beside it (``setup/rc_fit/refit_layer_rc.tcl``)
+   * - ``setup/setup_margins.mk``
+     - ``scripts/margin_table --write`` on route-3 with its ECO, copied from
+       ``flow/setup_margins.mk``
+     - SS
+     - Setup margin per stage: 85 ps at placement and 35 ps after the clock tree
+   * - ``setup/margin_table/margin_table.rpt``
+     - ``scripts/margin_table`` on the released layout, run by ``make views``
+     - SS
+     - Stage slack against signed-off slack on the worst 1,000 endpoints, and the check of the
+       post-tree slack against the table
+
+The set-up lists are generated from the installed kit and only tighten it. ``tech.mk`` holds
+the platform's don't-use list with seven patterns added, the same list with every SLVT cell
+added for synthesis, the three SLVT clock buffers, ``BUFx2_ASAP7_75t_R`` as the hold buffer and
+the SLVT cap of 25% of cells (``TECH_SLVT_CAP_PERCENT``). The set-up keeps SLVT out of
+synthesis only, so that timing repair alone brings it in; the cap is held by the cell check
+(``make check-cells``), which reads it from ``tech.mk``. ``tech.rpt`` gives the reason for each
+added pattern and the second hold buffer ``BUFx2_ASAP7_75t_L``.
+
+The specification says how a block on this flow uses each stage's margin (Timing budget). On
+the released layout the fitted table estimates the 5,446 nets over 20 um with a mean
+capacitance error of +3.04%, and 72.2% of them within 15%, against the targets of 5% and
+90%; a refit on the same layout reaches 72.9%. The spread target is missed (``signoff/pending``).
+
+Starting the next block
+-----------------------
+
+A next block on this flow starts from a copy of ``flow/``. Its RTL, constraints and sign-off
+configuration are its own. The two tables are regenerated on its own first routed layout, by
+``make rc-table`` and ``scripts/margin_table --write``, and every stage then runs again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - File
+     - Next block
+     - Reason
+   * - ``flow/tech.py``
+     - Keeps
+     - Builds the set-up from the installed kit, and also writes the view of
+       ``fakeregfile_128x64``, which a block with other macros extends
+   * - ``flow/config.mk``
+     - Replaces values
+     - Design name, sources, die and core, macro files, density and hold margin are this block's,
+       while the hooks and the set-up include stay
+   * - ``flow/layer_rc.tcl``
+     - Regenerates
+     - Fitted to this block's layout, so it serves only the first layout of the next
+   * - ``flow/setup_margins.mk``
+     - Regenerates
+     - Derived from the stage slacks of route-3
+   * - ``flow/scripts/clock_gates.tcl``
+     - Replaces
+     - Fixes every clock gate in rows at the core centre, which is this block's clock plan
+   * - ``flow/scripts/clock_tree_setup.tcl``
+     - Keeps
+     - Takes the ``rclk`` and ``wclk`` pins of every macro off the tree before it is built
+   * - ``flow/scripts/clock_tree_repair.tcl``
+     - Keeps
+     - Buffers and balances the macro clock pins and the flops by query, for a core clock named
+       ``clk``
+   * - ``flow/scripts/congestion.tcl``
+     - Keeps
+     - Maps the congestion of any placed database
+   * - ``flow/scripts/dont_use.tcl``
+     - Keeps
+     - Applies the set-up's don't-use list before the floorplan stage repairs timing
+   * - ``flow/scripts/eco_repair.tcl``
+     - Keeps
+     - Repairs slew and capacitance, setup and hold on the routed database, routes the changes
+       and extracts the result, with a hold margin of 6 ps taken from route-2 and a slew margin
+       of 20% taken from route-3
+   * - ``flow/scripts/final_layers.tcl``
+     - Keeps
+     - Gives the kit's M8 and M9 resistance to the drop analysis
+   * - ``flow/scripts/final_timing.tcl``
+     - Keeps
+     - Reads the SPEF at both corners and writes the final timing and cell report
+   * - ``flow/scripts/floorplan.tcl``
+     - Keeps
+     - Holds no geometry, only the cell report per unit and the scan replacement of every flop
+   * - ``flow/scripts/macros.tcl``
+     - Replaces
+     - Places this block's eight bank SRAMs in two rows by their instance names
+   * - ``flow/scripts/parasitics.tcl``
+     - Keeps
+     - Reads the platform's RC and then the fitted table
+   * - ``flow/scripts/pdn.tcl``
+     - Keeps the core grid
+     - The core grid with its M9 pins suits the kit, but the SRAM grid names
+       ``fakeregfile_128x64`` and the 10.8 um pitch was set by this block's SRAM drop
+   * - ``flow/scripts/pins.tcl``
+     - Replaces
+     - Places this block's ports on their sides
+   * - ``flow/scripts/repair_place.tcl``
+     - Keeps
+     - Repairs setup after placement
+   * - ``flow/scripts/report_place.tcl``
+     - Keeps
+     - Writes the placement timing and cell report
+   * - ``flow/scripts/route_layers.tcl``
+     - Keeps
+     - Sets the routing adjustment per layer, chosen for the kit's pin access on M2 and M3
+   * - ``flow/scripts/scan_enable_tree.tcl``
+     - Keeps
+     - Builds the ``scan_en`` tree by query, and its 512 leaves suit about 10,700 flops
+   * - ``flow/scripts/scan_stitch.tcl``
+     - Replaces
+     - Holds this block's scan plan of 15 chains on ``clk`` and one on ``reg_clk``
+   * - ``flow/scripts/views.tcl``
+     - Keeps
+     - Writes the LEF, Liberty and SDC views of any block once the name ``sutton_rlx`` in it
+       is the new block's

@@ -366,7 +366,8 @@ it rises.
        the SRAMs are kept, but the frontier is cleared and STATUS bit 8 (INIT needed) is set.
        ``upd_ready``, ``round_start_ready``, ``round_end_ready`` and ``front_valid`` are low
        after the third edge. Updates in flight, including those accepted at the first three
-       edges of the reset, are lost.
+       edges of the reset, are lost. The core leaves reset at the second ``clk`` edge at which
+       ``rst_n`` is high, and ``round_start_ready`` is high after the third.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The register front end returns to idle. ``reg_ack`` stays low. A core access in flight

@@ -343,6 +343,29 @@ delay 38 ps higher), RVT is used where slack allows, and SLVT stays at or below 
 Each SRAM has a clock buffer of its own, hung from the net of its bank's subtree that brings it
 nearest the median register arrival.
 
+Before extraction the flow estimates wires with the fitted per-layer table
+(``flow/layer_rc.tcl``), so a stage sees setup slack that sign-off may not give. The margin
+table (``flow/setup_margins.mk``) holds, for placement and for the clock tree, the largest
+amount by which that stage saw one of the 1,000 worst signed-off endpoints better than sign-off
+did on the last signed-off layout of this flow, rounded up to 5 ps. A block on this flow uses
+each margin as follows.
+
+- A stage's setup slack less its margin is the worst slack that sign-off can be expected to
+  give on those endpoints without further repair. Endpoints whose stage slack lies below the
+  margin are at risk.
+- After the clock tree this decides whether to route. A WNS at or above the CTS margin routes
+  without setup risk. Below it, the shortfall is what global-route repair and the routed ECO
+  must recover; a shortfall larger than they recovered on the last layout is fixed at its
+  cause before routing.
+- The placement margin is wider, because placement has ideal clocks and sees no tree skew. It
+  ranks placements of one block, and a placement below it goes on to the tree, whose own
+  margin decides.
+- Hold has no margin table: the tree step repairs hold with the flow's hold margin, and the
+  routed ECO repairs what extraction shows.
+- The table holds only for the flow and the RC table that built the layout it was derived
+  from. It is derived again (``scripts/margin_table --write``) from each signed-off layout,
+  and ``make margin-table`` checks the post-tree slack of the signed-off layout against it.
+
 Power
 -----
 
@@ -384,8 +407,8 @@ write swept across the start transfer (run ``init``), updates offered around the
 transfers (run ``ownership``), and a frontier lane held back at the end of DRAIN (run
 ``frontier``).
 
-Four mutants of the sign-off draw survive the bench, and none can be shown at the ports. Two sit
-on pending-buffer entry 3, which is never allocated (design review row B1). One removes the
-reset of the dropped flag's sum register, which the flag's own reset overwrites from the second
+Two mutants of the sign-off draw survive the bench, and neither can be shown at the ports. The
+two that sat on pending-buffer entry 3 went with that entry (design review row B1). One removes
+the reset of the dropped flag's sum register, which the flag's own reset overwrites from the second
 reset cycle on, well inside the minimum of eight. One holds a bitmap slice's clock gate open,
 which changes only power: a slice with its enable low has nothing to set or clear.

@@ -118,3 +118,43 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 9,221
      - rebuild-1.rst
+   * - route-3
+     - 20bed98
+     - GDS
+     - -6.5
+     - -0.06
+     - -1.7
+     - 0
+     - 0
+     - 8,616
+     - flow-route-3.rst
+   * - route-3 ECO, first form
+     - 4123cfd
+     - GDS, failed sign-off (slew)
+     - +10.5
+     - 0
+     - +6.7
+     - not run
+     - 0
+     - 8,618
+     - flow-route-3.rst, signoff-3.rst
+   * - route-3 ECO, repair in one session with extraction
+     - 454861e
+     - GDS, failed sign-off (routing, DRC, LVS)
+     - +10.5
+     - 0
+     - +6.7
+     - not run
+     - 0
+     - 8,619
+     - flow-route-3.rst, signoff-3.rst
+   * - route-3 ECO
+     - af9f4aa
+     - GDS, signed off
+     - +10.5 (sign-off +10.5)
+     - 0
+     - +6.7 (sign-off +6.1)
+     - not run
+     - 0
+     - 8,619
+     - flow-route-3.rst, signoff-3.rst

@@ -74,3 +74,21 @@ The second run caught all ten faults, in 426 s::
 
 The RC fit cannot stand as a fault, because a fault's check must pass on the unchanged
 project and the RC fit fails there (``flow-route-2.rst``). Its FAIL line is seen in every run.
+
+Checks changed for the three-entry buffer and the fitted table
+--------------------------------------------------------------
+
+Each was run once by hand on a bad input, outside the sign-off command:
+
+- The floorplan check now holds the frozen core (157.464 x 155.52 um) and a 48% ceiling on
+  utilization. On a copy of the placed database with the core shrunk by one site it printed
+  ``FAIL core: 156.924 x 155.520``.
+- The cell check reads the SLVT cap from the technology set-up. With ``SLVT_CAP_PERCENT``
+  unset it printed ``CELL_REPORT FAIL SLVT_CAP_PERCENT is not set to a number``, and with 0.5
+  ``CELL_REPORT FAIL SLVT 1.00% of 60443 cells (limit 0.5%)`` on route-3's routed database.
+  The ``slvt_swap`` fault still fails it in sign-off run 9.
+- ``scripts/rc_fit`` with the same file as ``--evaluate`` and ``--table`` printed ``RC_FIT FAIL
+  the refit would overwrite the table under test`` and left the file unchanged.
+- The ECO's extraction check stops the stage on a slew or capacitance miss. It was not seen to
+  fail: the committed stage had none to find. The final summary's slew count, the same
+  measurement, read 59 pins over on the ECO that preceded it.

@@ -6,52 +6,75 @@ distance of each vertex in eight 128x64 two-port SRAMs, and at every round barri
 vertices whose distance fell on four frontier lanes on its east edge. It is built in ASAP7 for a
 1.0 GHz core clock with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-2.png)
+![Routed layout of release 1.0: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-3.png)
 
-**Status: signed off by the `signoff` command; one own target open.** The layout of flow
-variant `eco` (route-2 with its hold ECO, commit 9c4e894) gave `SIGNOFF PASS` in the fifth
-whole `signoff` run, at commit 3181215 with version 1.6d of the command: 30 checks passed,
-among them setup and hold in both modes at every corner, clock slew and port skew, static IR
-drop, gate-level simulation, equivalence, crossings, routing, DRC and LVS, and the ten faults
-of the project's own checks (runs/signoff-2.rst, runs/check-faults.rst). Runs 3 and 4 gave the
-same figures. The DRC deck ran on 58 of the die's 289 windows, as the command samples them. Of
-the project's own checks, all pass except the RC fit, which misses its spread target (below,
-and in `signoff/pending`).
+**Status: release 1.0, signed off by the `signoff` command; one own target open.** The layout
+of flow variant `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL
+with the three-entry pending buffer) gave `SIGNOFF PASS` in whole sign-off run 9, with version
+1.6d of the command: 30 checks passed, among them setup and hold in both modes at every
+corner, slew, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
+crossings, routing, DRC and LVS, and the ten faults of the project's own checks
+(runs/signoff-3.rst). The DRC deck ran on 58 of the die's 289 windows, as the command samples
+them. Of the project's own checks, all pass except the RC fit, which misses its spread target
+(below, and in `signoff/pending`).
 
-The RTL is frozen at the content of commit f3b64e8. Its synthesis gives 64,925 cells:
-8,361 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst). The 157.5 x 155.5 um core
-is sized from these, at 47% utilization after scan replacement. Pending-buffer entry 3 is never
-allocated (design review row B1), and it stays: the plan calls for a four-entry buffer whose
-fourth entry never fills. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen with a three-entry pending buffer (design review row B1). Its synthesis gives
+59,930 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst, and the
+specification's Size section for the count by unit and why it is above the 50,000 estimate).
+The 157.464 x 155.52 um core was sized at RTL freeze and is kept; the final layout fills 44.9%
+of it.
 
 ## Targets and results
 
-Figures from route-2 with its hold ECO (configuration of commit db4dcfe, ECO stage of commit
-9c4e894; runs/flow-route-2.rst) and the third whole sign-off run (runs/signoff-2.rst), unless
-the row names another run.
+Figures from route-3 with its ECO (runs/flow-route-3.rst), whole sign-off run 9
+(runs/signoff-3.rst) and the own checks on the same layout, unless the row names another run.
+The bench figures are from the `bench` group of sign-off run 9.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload`, commit b142d59 |
-| Peak updates per cycle | at least 8.0 | 8.0 | bench `peak`, b142d59 |
-| Ingress to SRAM write, no contention | at most 10 cycles | 8 | bench `latency`, b142d59 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +7.4 ps in sign-off (+3.5 ps in the flow) | route-2 ECO, sign-off run 3 |
-| Hold at FF | no violation | +4.9 ps in sign-off and in the flow | route-2 ECO, sign-off run 3 |
-| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 50.4 ps, 323.6 ps | route-2 ECO, `make check-clock` |
-| SLVT share of cells | at most 25% | 0.98% | route-2 ECO, `make check-cells` |
-| Static IR drop per rail | at most 3% | VDD 1.29%, VSS 1.34% | route-2 ECO, sign-off run 3 |
-| Idle standard-cell power | at most 15% of full load | 2.79% (0.840 of 30.131 mW) | route-2 ECO, `make idle-power` |
-| Scan shift through every chain | 16 chains, 15 on `clk` | pass, 711 or 712 flops, chain 15 87, each as stitched | route-2 ECO, `make scan-shift` |
-| Utilization at floorplan | 47% | 47.00% on a 157.5 x 155.5 um core (1.01:1) | place-3 |
-| Cells | about 50,000 | 64,925 synthesized, 64,775 routed | runs/synth-1.rst, route-2 ECO |
-| Mutants caught | 85% and 70% | 27 of 30, 19 of 20 | b142d59 |
-| RTL coverage | 90% | 99.79% lines, 99.52% branches | b142d59, also in `make ci` |
-| RC fit for pre-route estimation | mean within 5%, 90% of nets within 15% | mean +3.36%, 72.2% within 15% (missed) | route-2 ECO, `make rc-table` |
-| Setup margin table, post-CTS against signed-off | within the table's margin | at most 45.4 ps above signed-off (margin 50 ps) | route-2, `make margin-table` |
+| Sustained updates per cycle (uniform random) | at least 4.5 | 4.978 | bench `workload`, sign-off run 9 |
+| Peak updates per cycle | at least 8.0 | 8.0 | bench `peak`, sign-off run 9 |
+| Ingress to SRAM write, no contention | at most 10 cycles | 8 | bench `latency`, sign-off run 9 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +10.5 ps in sign-off and in the flow (grant loop) | route-3 ECO, sign-off run 9 |
+| Hold at FF | no violation | +6.1 ps in sign-off, +6.7 ps in the flow | route-3 ECO, sign-off run 9 |
+| Slew and capacitance | within Liberty's limits | 0 pins over | route-3 ECO, sign-off run 9 |
+| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 49.7 ps, 309.0 ps | route-3 ECO, `make check-clock` |
+| SLVT share of cells | at most 25% | 1.01% | route-3 ECO, `make check-cells` |
+| Static IR drop per rail | at most 3% | VDD 1.28%, VSS 1.34% | route-3 ECO, sign-off run 9 |
+| Idle standard-cell power | at most 15% of full load | 2.88% (0.829 of 28.777 mW) | route-3 ECO, `make idle-power` |
+| Scan shift through every chain | 16 chains, 15 on `clk` | pass, each as stitched, longest 672 flops | route-3 ECO, `make scan-shift` |
+| Utilization | 47% at the first synthesis | 44.9% of the frozen core after the ECO | route-3 ECO, `make check-cells` |
+| Cells | about 50,000 | 59,930 synthesized, 60,486 routed | runs/synth-1.rst, route-3 ECO |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | sign-off run 9 |
+| RTL coverage | 90% | 99.79% lines, 99.52% branches | sign-off run 9, also in `make ci` |
+| RC fit for pre-route estimation | mean within 5%, 90% of nets within 15% | mean +3.04%, 72.2% of 5,446 nets within 15% (spread missed) | route-3 ECO, `make rc-fit` |
+| Setup margin table, post-CTS against signed-off | within the table's margin | at most 34.9 ps above signed-off (margin 35 ps) | route-3 ECO, `make margin-table` |
 
 The runs and their records are in `runs/`, and the recorded sign-off figures in
 `runs/signoff.csv`.
+
+## Release 1.0
+
+Release 1.0 is the layout above: route-3 with its ECO, built by `make signoff` from the RTL,
+constraints and flow of commit af9f4aa, which later commits leave unchanged. Verdict: `SIGNOFF
+PASS` in sign-off run 9. What `signoff run signoff/sutton_rlx.toml --release` printed on this layout is recorded
+in runs/signoff-3.rst, and the clean-clone release run in runs/rebuild-2.rst.
+
+Closed: every sign-off check; the three-entry pending buffer; the fitted RC table in the flow;
+the margin table derived from this flow; the hand-off views and set-up (`make views`,
+doc/integration.rst).
+
+Open: the RC fit's spread (72.2% of nets within 15%, target 90% within 15%); the DRC deck's sampling
+(58 of 289 windows); the SRAM's typical-only timing view; two surviving mutants that no check
+can see (specification, Verification).
+
+Rebuild from a clean clone:
+
+```
+git clone <repository> sutton-rlx && cd sutton-rlx
+make signoff                         # flow, ECO, whole sign-off run and own checks
+make views                           # hand-off views and set-up into build/views/
+```
 
 ## Using it
 
@@ -59,19 +82,18 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 |---|---|
 | `make ci` | The test command: `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
-| `make eco` | Hold repair on the routed database, routed again, final report and GDS in flow variant `eco` (the signed-off layout) |
+| `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the scan chains into `build/views/`, with the cell lists, RC table and margin table in `build/views/setup/` |
-| `make rc-table` | The RC fit, written to `flow/fitted_layer_rc.tcl` with its correlation figures |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners (each in a session of its own), netlist, SPEF, SDC of each mode, the scan chains and the port figures into `build/views/`, with the technology set-up, the RC table and its correlation on the layout, and the margin table and its check in `build/views/setup/` (doc/integration.rst) |
+| `make rc-fit`, `make rc-table` | The RC fit of `flow/layer_rc.tcl` on the final layout with a refit beside it; `rc-table` writes the refit over `flow/layer_rc.tcl`, after which every stage runs again |
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
 
-`make signoff` rebuilt the signed-off layout from a clean clone of commit 3be0dda in 94
-minutes, equal line for line to route-2 and its ECO, with the same `SIGNOFF PASS` and own-check
-figures (runs/rebuild-1.rst). It exits with status 2, from the RC fit.
+`make signoff` exits with status 2, from the RC fit, whose spread target is open. The release
+run from a clean clone is recorded in runs/rebuild-2.rst. An earlier clean-clone rebuild, of
+route-2 at commit 3be0dda, is runs/rebuild-1.rst.
 
-`.ci/run` installs what it can and runs `make ci`. A clean clone of commit 62ee225 passed it
-(rc 0) in 12 minutes, with CI=true and an empty HOME.
+`.ci/run` installs what it can and runs `make ci`.
 
 The tools the project needs are on the machine's path: OpenROAD-flow-scripts in `$FLOW_HOME`
 with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (for
@@ -96,18 +118,21 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 
 Every miss stands in `signoff/pending` with its figure. The open items are these:
 
-- The RC fit (`make rc-fit`) misses its target: the fitted per-layer table has a capacitance
-  error of +3.36% on average, within 5%, but only 72.2% of the 5,915 nets over 20 um are within
-  15%, against 90%. Three fits missed it, and a table fitted on each net's routed lengths
-  reaches at most 80.0%: coupling makes up 36% to 66% of a net's extracted capacitance and
-  depends on its neighbours, which no per-layer value can know (runs/flow-route-2.rst, "RC fit,
-  second version"). The table is handed off in `flow/fitted_layer_rc.tcl`. The flow keeps the
-  platform's table, which overestimates these nets by 11.92% on average.
-- Setup at SS is met by 7.4 ps in sign-off. The worst path runs from `front_ready[2]` through
-  a hold buffer that the ECO put on that input.
+- The RC fit (`make rc-fit`) misses its spread target: the fitted per-layer table that the flow
+  uses estimates the 5,446 nets over 20 um of the released layout with a mean capacitance
+  error of +3.04%, within 5%, but only 72.2% of them within 15%, against 90%. A refit on the
+  same layout gives 72.9%, and a table fitted on each net's routed lengths at most 80.6%:
+  coupling makes up 37% to 67% of a net's extracted capacitance and depends on its neighbours,
+  which no per-layer value can know (runs/signoff-3.rst, runs/flow-route-2.rst).
 - The DRC deck of the command ran on 58 of 289 windows; the other windows were not checked by
   the deck, only by the router's own rules and the command's routing check.
 - The SRAM timing view is typical only, so every path that touches an SRAM is an estimate at
   SS and FF.
-- Four mutants survive, none seen at the ports (doc/specification.rst), among them entry 3 of
-  the pending buffer, which is kept as planned (design review row B1).
+- Two mutants survive, neither seen at the ports (specification, Verification): the reset
+  condition of `u_regs.dropped_any` in bank 0, and the enable of one slice clock gate stuck at
+  1, which costs power only.
+- The flow's own `repair_design` judges slew on estimates with no margin for their spread; the
+  ECO repairs what extraction of the routed run shows (runs/flow-route-3.rst). A slew margin in
+  the flow itself was not tried.
+- The 17.5 ps between the views' input setup room on `front_ready` and the project's own timing
+  of that path without a driver were not traced (doc/integration.rst).
