@@ -212,3 +212,17 @@ The spread target stays missed for the cause found on route-2: the error follows
 coupling share, which a per-layer value cannot know, and even a table fitted on routed lengths
 reaches 80.6%. The refit on route-3 gains 0.7 points and was not put into the flow. The new
 layout shows no other cause.
+
+Release run
+-----------
+
+``signoff run signoff/sutton_rlx.toml -j 8 --release --out build/signoff/release1`` judged the
+same layout once more, with the release bars and the record compared (the configuration of
+commit db5c237; 21 minutes)::
+
+    PASS  faults       10 of 10 items passed, 483 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sutton_rlx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report marks the run as a release run. Nothing failed, so nothing was open there: the one
+pending row, the RC fit's spread, is the project's own check, which the command does not run.

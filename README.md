@@ -57,8 +57,12 @@ The runs and their records are in `runs/`, and the recorded sign-off figures in
 
 Release 1.0 is the layout above: route-3 with its ECO, built by `make signoff` from the RTL,
 constraints and flow of commit af9f4aa, which later commits leave unchanged. Verdict: `SIGNOFF
-PASS` in sign-off run 9. What `signoff run signoff/sutton_rlx.toml --release` printed on this layout is recorded
-in runs/signoff-3.rst, and the clean-clone release run in runs/rebuild-2.rst.
+PASS` in sign-off run 9. `signoff run signoff/sutton_rlx.toml --release` on this layout printed
+`SIGNOFF PASS sutton_rlx: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the
+record compared (runs/signoff-3.rst). The RC fit's spread, the one open item, is the project's
+own check and not one of the command's. The release run from a clean clone of commit db5c237
+is runs/rebuild-2.rst. A clean clone of db5c237 passed `.ci/run` (rc 0) in 11 minutes, with
+CI=true and an empty HOME.
 
 Closed: every sign-off check; the three-entry pending buffer; the fitted RC table in the flow;
 the margin table derived from this flow; the hand-off views and set-up (`make views`,
