@@ -158,3 +158,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,619
      - flow-route-3.rst, signoff-3.rst
+   * - rebuild-2 (release 1.0)
+     - db5c237
+     - GDS, signed off, from a clean clone
+     - +10.5 (sign-off +10.5)
+     - 0
+     - +6.7 (sign-off +6.1)
+     - not run
+     - 0
+     - 8,619
+     - rebuild-2.rst

@@ -10,8 +10,9 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 **Status: release 1.0, signed off by the `signoff` command; one own target open.** The layout
 of flow variant `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL
-with the three-entry pending buffer) gave `SIGNOFF PASS` in whole sign-off run 9, with version
-1.6d of the command: 30 checks passed, among them setup and hold in both modes at every
+with the three-entry pending buffer) gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks
+passed, figures recorded) and in the release run (30 checks, the record compared), with version
+1.6d of the command. The checks cover setup and hold in both modes at every
 corner, slew, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
 crossings, routing, DRC and LVS, and the ten faults of the project's own checks
 (runs/signoff-3.rst). The DRC deck ran on 58 of the die's 289 windows, as the command samples
@@ -61,7 +62,8 @@ PASS` in sign-off run 9. `signoff run signoff/sutton_rlx.toml --release` on this
 `SIGNOFF PASS sutton_rlx: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the
 record compared (runs/signoff-3.rst). The RC fit's spread, the one open item, is the project's
 own check and not one of the command's. The release run from a clean clone of commit db5c237
-is runs/rebuild-2.rst. A clean clone of db5c237 passed `.ci/run` (rc 0) in 11 minutes, with
+is runs/rebuild-2.rst: `make signoff` (86 minutes) and `make views` (8 minutes) rebuilt the
+same layout and views, with the same `SIGNOFF PASS` and own-check figures. A clean clone of db5c237 passed `.ci/run` (rc 0) in 11 minutes, with
 CI=true and an empty HOME.
 
 Closed: every sign-off check; the three-entry pending buffer; the fitted RC table in the flow;
@@ -94,7 +96,7 @@ make views                           # hand-off views and set-up into build/view
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
 
 `make signoff` exits with status 2, from the RC fit, whose spread target is open. The release
-run from a clean clone is recorded in runs/rebuild-2.rst. An earlier clean-clone rebuild, of
+run from a clean clone of db5c237 is recorded in runs/rebuild-2.rst. An earlier clean-clone rebuild, of
 route-2 at commit 3be0dda, is runs/rebuild-1.rst.
 
 `.ci/run` installs what it can and runs `make ci`.
