@@ -90,6 +90,12 @@ views: eco
 	VIEW=liberty VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/func_view.sdc \
 		VIEW_LIBS="$(call orfs_value,FAST_LIB_FILES)" $(VIEW_SESSION)
 	scripts/view_figures --views $(VIEWS) --sdc constraints/func.sdc --out $(VIEWS)/sutton_rlx_ports.txt
+	for corner in SS:slow FF:fast; do \
+		ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
+			SDC_FILE=$(VIEWS)/func_view.sdc CORNER=$${corner%%:*} \
+			OUT_FILE=$(VIEWS)/sutton_rlx_port_derates_$${corner##*:}.txt \
+			openroad -no_init -exit -threads 8 scripts/port_derates.tcl || exit 1; \
+	done
 	for mode in func shift; do \
 		VIEW=sdc VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
 			VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) || exit 1; \

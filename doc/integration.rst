@@ -240,20 +240,82 @@ output has less than 241.6 ps of setup room. For hold the scan inputs on ``clk``
 at FF, 3.8 ps after the uncertainty, and the update inputs 14.1 ps, 6.1 ps after it. No output
 has less than 32.5 ps of hold room.
 
-The views leave the driver at each input to the chip. Timed in the project's own set-up on the
-same layout (``scripts/sta_setup.tcl``, SS, extracted SPEF), the worst ``front_ready`` path,
-from ``front_ready[1]`` through the hold buffer on that input to ``u_scanner/emit_bits[6]``,
-has +25.0 ps of setup slack with the SDC's ``BUFx2_ASAP7_75t_L`` driver and +38.1 ps without
-it, both with the uncertainty. The driver thus takes 13.1 ps. The other 17.5 ps between +38.1 ps
-and the table's 55.6 ps were not traced: they lie in how the view folds the capture clock and
-the 5% derates into one setup arc and one tree path. The chip should therefore time the
-inputs with its own drivers rather than rely on the room in the table.
+The views leave the driver at each input to the chip, and they carry none of the SDC's timing
+derates, because ``write_timing_model`` writes its arcs from the underated delays. Timed in the
+project's own set-up on the same layout (``scripts/sta_setup.tcl``, SS, extracted SPEF), the
+worst ``front_ready`` path, from ``front_ready[1]`` through the hold buffer on that input to
+``u_scanner/emit_bits[6]``, has +25.0 ps of setup slack with the SDC's ``BUFx2_ASAP7_75t_L``
+driver and +38.1 ps without it, both with the uncertainty. The driver thus takes 13.1 ps. The
+other 17.5 ps up to the table's 55.6 ps are the derates and the table's bound on the mean:
 
-The scan inputs on ``clk`` have the least hold room, 15.0 ps at SS and 11.8 ps at FF, and these
-figures take the earliest register of the tree as the mean. The sign-off timing, which counts
-from the register nearest the mean, gave +28.0 ps of hold slack at SS on ``scan_in[14]`` with
-the uncertainty included (sign-off run 9). The scan controller must keep their minimum delay
-of 0 ps, since the tile has little room beyond it.
+- Without the driver the path has 384.1 ps from the port to the flop with the 5% late derate,
+  and 365.8 ps without it. The capture clock reaches the flop at 214.3 ps with the 5% early
+  derate, and at 225.6 ps without it. With the flop's 22.2 ps of setup, the underated figures
+  give 365.8 + 22.2 - 225.6 = 162.4 ps, which is the view's setup arc, so the derates take
+  18.3 + 11.3 = 29.6 ps from the view.
+- The SDC launches the input from the late arrival at the register nearest the mean, 239.8 ps
+  (``g_lane[1].u_ingress/head_index[5]``), and the table from the view's max tree path,
+  252.0 ps, which gives back 12.2 ps.
+- 29.6 - 12.2 = 17.4 ps, the 17.5 ps to within the rounding of the two reports.
+
+``make views`` also times every port group with and without the derates, one corner a session
+(``scripts/port_derates.tcl``, on the view SDC, so without drivers), into
+``build/views/sutton_rlx_port_derates_slow.txt`` and ``_fast.txt``. The worst slack with the
+derates, with the uncertainty, and what the derates take from it (route-3 with its ECO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Input group
+     - Setup at SS
+     - Derates take
+     - Hold at FF
+     - Derates take
+   * - ``upd_*``
+     - +121.5
+     - 41.8
+     - +4.7
+     - 17.3
+   * - ``front_ready``
+     - +38.1
+     - 41.0
+     - +16.7
+     - 17.7
+   * - ``round_start_valid``, ``round_end_valid``, ``rst_n``
+     - +153.2
+     - 35.1
+     - +21.1
+     - 16.4
+   * - Register port
+     - +5593.3
+     - 21.5
+     - +8.6
+     - 5.1
+   * - ``scan_in[0]`` to ``scan_in[14]``
+     - +301.9
+     - 29.1
+     - +2.7
+     - 17.0
+   * - ``scan_in[15]``, ``scan_en``
+     - +125.5
+     - 15.2
+     - +15.5
+     - 5.1
+
+On the outputs the derates take at most 11.8 ps of setup at SS and 5.2 ps of hold at FF. Every
+group meets setup and hold with the derates. A chip that times the tile by its Liberty views
+must add the derates' share as margin at the tile's inputs, up to 41.8 ps of setup at SS and
+17.7 ps of hold at FF, or time the tile flat with the netlist and SPEF under its own derates;
+the views alone show the inputs' hold up to 17.7 ps better than the tile's sign-off timing.
+
+The scan inputs on ``clk`` have the least hold room, 15.0 ps at SS and 11.8 ps at FF in the
+table, which takes the earliest register of the tree as the mean and leaves out the derates.
+With the derates and the uncertainty their hold slack at FF is +2.7 ps without a driver. The
+sign-off timing, which counts from the register nearest the mean and drives the inputs through
+``BUFx2_ASAP7_75t_L``, gave +28.0 ps of hold slack at SS on ``scan_in[14]`` with the
+uncertainty included (sign-off run 9). The scan controller must keep their minimum delay of
+0 ps, since the tile has little room beyond it.
 
 The register port keeps more than 5.6 ns of setup room in its 10 ns period, because its budget
 is 4 ns. ``scan_en`` also has setup and hold arcs to ``clk`` in the views, for its paths into
@@ -378,6 +440,12 @@ and copies the set-up under ``build/views/setup/``. The Liberty views are writte
      - ``scripts/view_figures`` on the two Liberty views and ``constraints/func.sdc``
      - SS and FF, functional
      - Insertion delay and port figures against the budgets (Figures at the ports)
+   * - ``sutton_rlx_port_derates_slow.txt``, ``sutton_rlx_port_derates_fast.txt``
+     - ``scripts/port_derates.tcl`` on the final database, its SPEF and ``func_view.sdc``, one
+       session a corner
+     - SS, FF, functional
+     - Worst port slack of each group with and without the SDC's derates, which the Liberty
+       views leave out
    * - ``setup/tech.mk``, ``setup/tech.rpt``, ``setup/dont_use.txt``, ``setup/clock_cells.txt``,
        ``setup/hold_buffers.txt``
      - ``make tech``, ``flow/tech.py`` from the installed kit, copied

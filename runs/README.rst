@@ -168,3 +168,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,619
      - rebuild-2.rst
+   * - eco-fault (route-3 with its widest buffered net given ``BUFx2_ASAP7_75t_R``, dont-touch)
+     - bfd3185 with ``tests/cases/eco_slew.tcl``
+     - ECO, stopped by its extraction check on 116 slew misses, as it must
+     - +10.5 (after repair)
+     - not read
+     - +6.0 (after repair)
+     - not run
+     - 0 (incremental route)
+     - not read
+     - check-faults.rst

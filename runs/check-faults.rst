@@ -89,6 +89,23 @@ Each was run once by hand on a bad input, outside the sign-off command:
   The ``slvt_swap`` fault still fails it in sign-off run 9.
 - ``scripts/rc_fit`` with the same file as ``--evaluate`` and ``--table`` printed ``RC_FIT FAIL
   the refit would overwrite the table under test`` and left the file unchanged.
-- The ECO's extraction check stops the stage on a slew or capacitance miss. It was not seen to
-  fail: the committed stage had none to find. The final summary's slew count, the same
-  measurement, read 59 pins over on the ECO that preceded it.
+- The ECO's extraction check stops the stage on a slew or capacitance miss. The committed
+  stage had none to find, so it was run once on a bad input. ``tests/cases/eco_slew.tcl`` on a
+  copy of route-3's routed database gave the widest signal net that a buffer drives,
+  ``u_bitmap/net6570`` with 115 loads, the kit's smallest buffer ``BUFx2_ASAP7_75t_R`` in place
+  of ``BUFx10_ASAP7_75t_L`` as its driver, and made the cell and the net dont-touch, so that no
+  repair could mend it. ``flow/scripts/eco_repair.tcl``, unchanged, then ran on that copy in
+  a flow variant of its own (``eco_fault``, 8 threads, 14 minutes) and stopped::
+
+    eco before: 116 pins over their slew limit, 0 over their capacitance limit
+    eco repaired: 116 pins over their slew limit, 0 over their capacitance limit
+    eco: 43 new cells, 42 nets to route again
+    eco: detailed route clean
+    eco extracted: 116 pins over their slew limit, 0 over their capacitance limit
+    Error: eco_repair.tcl, 224 eco: slew or capacitance misses remain after extraction
+
+  ORFS's ``run`` exited with status 2, so ``make eco`` stops there.
+- ``scripts/port_derates.tcl`` (port slack with and without the SDC's derates, written by
+  ``make views``) printed ``PORT_DERATES FAIL CORNER is TT, not SS or FF`` with a corner it
+  does not take, and ``PORT_DERATES FAIL no max path at front_ready[3] and the others of its
+  group`` on the view SDC with the ``front_ready`` delays removed, each with exit status 1.

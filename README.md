@@ -72,7 +72,14 @@ doc/integration.rst).
 
 Open: the RC fit's spread (72.2% of nets within 15%, target 90% within 15%); the DRC deck's sampling
 (58 of 289 windows); the SRAM's typical-only timing view; two surviving mutants that no check
-can see (specification, Verification).
+can see (specification, Verification); the Liberty views' missing derates, whose share the chip
+must add as margin at the inputs (Open, below).
+
+After the release, `make views` also writes the worst port slack of each group with and without
+the SDC's derates (`scripts/port_derates.tcl`), and the ECO's extraction check was seen to stop
+the stage on a bad input (runs/check-faults.rst). Neither changes the layout, its views or the
+figures above. The derate figures come from `make views` on the release layout, run at the commit
+that added `scripts/port_derates.tcl`.
 
 Rebuild from a clean clone:
 
@@ -90,7 +97,7 @@ make views                           # hand-off views and set-up into build/view
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
 | `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners (each in a session of its own), netlist, SPEF, SDC of each mode, the scan chains and the port figures into `build/views/`, with the technology set-up, the RC table and its correlation on the layout, and the margin table and its check in `build/views/setup/` (doc/integration.rst) |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners (each in a session of its own), netlist, SPEF, SDC of each mode, the scan chains, the port figures and the port slack with and without the derates into `build/views/`, with the technology set-up, the RC table and its correlation on the layout, and the margin table and its check in `build/views/setup/` (doc/integration.rst) |
 | `make rc-fit`, `make rc-table` | The RC fit of `flow/layer_rc.tcl` on the final layout with a refit beside it; `rc-table` writes the refit over `flow/layer_rc.tcl`, after which every stage runs again |
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
@@ -140,5 +147,9 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
 - The flow's own `repair_design` judges slew on estimates with no margin for their spread; the
   ECO repairs what extraction of the routed run shows (runs/flow-route-3.rst). A slew margin in
   the flow itself was not tried.
-- The 17.5 ps between the views' input setup room on `front_ready` and the project's own timing
-  of that path without a driver were not traced (doc/integration.rst).
+- The Liberty views carry none of the SDC's 5% derates, because `write_timing_model` writes
+  underated arcs. On the released layout the derates take up to 41.8 ps of input setup slack at
+  SS and 17.7 ps of input hold slack at FF, which a chip timing the tile by its views must add
+  as margin (`make views`, `build/views/sutton_rlx_port_derates_*.txt`, doc/integration.rst).
+  This also accounts for the 17.5 ps between the views' setup room on `front_ready` and the
+  project's own timing of that path.
