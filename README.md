@@ -78,8 +78,8 @@ must add as margin at the inputs (Open, below).
 After the release, `make views` also writes the worst port slack of each group with and without
 the SDC's derates (`scripts/port_derates.tcl`), and the ECO's extraction check was seen to stop
 the stage on a bad input (runs/check-faults.rst). Neither changes the layout, its views or the
-figures above. The derate figures come from `make views` on the release layout, run at the commit
-that added `scripts/port_derates.tcl`.
+figures above. The derate figures come from `make views` on the release layout, run at commit
+846250a, which added `scripts/port_derates.tcl`.
 
 Rebuild from a clean clone:
 
