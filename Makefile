@@ -3,18 +3,49 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(PROJECT)/build/flow
 TECH_DIR ?= $(PROJECT)/build/flow/tech
 MODEL_DIR := build/model
-SIGNOFF_CONFIG := signoff/sutton_rlx.toml
 
-RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/base
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/eco
-PLACED := $(RESULTS)/3_place.odb
+# SPEED GRADES
+# GRADE empty builds release 1.0 at 1.0 GHz. GRADE=1100 builds the 1.1 GHz grade sutton_rlx_1100:
+# the release's synthesis, in flow variants of its own, with its own SDC of each mode, flow
+# settings (flow/config_1100.mk), margin table, sign-off configuration and views folder.
+GRADE ?=
+ifeq ($(GRADE),)
+SIGNOFF_CONFIG := signoff/sutton_rlx.toml
+FLOW_CONFIG := flow/config.mk
+BASE_VARIANT := base
+ECO_VARIANT := eco
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+MARGIN_TABLE_FILE := flow/setup_margins.mk
+PERIOD_NS := 1.0
 VIEWS := $(PROJECT)/build/views
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full
+CHECKS_OUT := build/checks
+else ifeq ($(GRADE),1100)
+SIGNOFF_CONFIG := signoff/sutton_rlx_1100.toml
+FLOW_CONFIG := flow/config_1100.mk
+BASE_VARIANT := base_1100
+ECO_VARIANT := eco_1100
+FUNC_SDC := constraints/func_1100.sdc
+SHIFT_SDC := constraints/shift_1100.sdc
+MARGIN_TABLE_FILE := flow/setup_margins_1100.mk
+PERIOD_NS := 0.909
+VIEWS := $(PROJECT)/build/views_1100
+SIGNOFF_OUT := $(PROJECT)/build/signoff/full_1100
+CHECKS_OUT := build/checks_1100
+else
+$(error GRADE is empty for release 1.0 or 1100 for the 1.1 GHz grade, not '$(GRADE)')
+endif
+
+RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/$(BASE_VARIANT)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/$(ECO_VARIANT)
+RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/base
+PLACED := $(RESULTS)/3_place.odb
 
 # Don't-use lists come from the generated set-up. The platform overwrites DONT_USE_CELLS,
 # so it goes on ORFS's command line.
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG)$(if $(GRADE), FLOW_VARIANT=$(BASE_VARIANT)) \
 	WORK_HOME=$(FLOW_WORK) \
 	PROJECT_DIR=$(PROJECT) \
 	TECH_DIR=$(TECH_DIR) \
@@ -24,7 +55,7 @@ dont_use = $$(sed -n 's/^$(1) = //p' $(TECH_DIR)/tech.mk)
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: tech synth floorplan place cts route final eco eco-layout views signoff model bench early \
-	check-floorplan congestion ci clean-flow
+	check-floorplan congestion grade-sdc ci clean-flow
 
 # TECHNOLOGY SET-UP
 tech: $(TECH_DIR)/tech.mk
@@ -34,6 +65,7 @@ $(TECH_DIR)/tech.mk: flow/tech.py
 
 # FLOW STAGES
 # SLVT is barred in synthesis only, so timing repair alone can bring it in.
+ifeq ($(GRADE),)
 synth: tech
 	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_SYNTH_DONT_USE)" synth
 
@@ -51,6 +83,56 @@ route: cts
 
 final: route
 	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" finish
+else
+# A grade starts from the release's synthesis: the release's netlist with the grade's SDC
+# becomes the grade's 1_synth.odb. ORFS's own stage targets would synthesize again at the
+# grade's clock, so each stage runs by its do- target, and these rules follow its inputs.
+# Floorplan, placement and the clock tree run on 4 threads and the rest on 8, each pinned,
+# since a stage repeats exactly only at a fixed thread count.
+GRADE_FLOW_INPUTS := flow/config.mk $(FLOW_CONFIG) flow/layer_rc.tcl $(wildcard flow/scripts/*.tcl) \
+	$(FUNC_SDC) $(TECH_DIR)/tech.mk
+ORFS_GRADE = $(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" $(GRADE_ARGS)
+
+synth: tech
+	$(MAKE) --no-print-directory GRADE= BASE_VARIANT=base synth
+	$(MAKE) --no-print-directory $(RESULTS)/1_synth.odb
+
+floorplan: synth
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
+
+cts: place
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
+
+route: cts
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
+
+final: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
+
+$(RESULTS)/1_synth.odb: $(RELEASE_RESULTS)/1_2_yosys.v $(FUNC_SDC)
+	mkdir -p $(RESULTS)
+	cp $(RELEASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS_GRADE) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(GRADE_FLOW_INPUTS)
+	$(ORFS_GRADE) NUM_CORES=4 do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS_GRADE) NUM_CORES=4 do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS_GRADE) NUM_CORES=4 do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS_GRADE) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS_GRADE) do-finish do-gds
+endif
 
 # TIMING ECO
 # Setup and hold are repaired on the routed database against its extracted parasitics, and the
@@ -62,14 +144,14 @@ eco: final
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_repair.tcl \
-		constraints/func.sdc
+		$(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
-	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
 		SUTTON_BASE_RESULTS=$(RESULTS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" do-6_report do-gds
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, from the functional SDC without
@@ -83,33 +165,33 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/sutton_rlx.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/sutton_rlx.spef
 	cp $(RESULTS)/scan_chains.txt $(VIEWS)/sutton_rlx_scan_chains.txt
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS)/func_view.sdc
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/func_view.sdc
 	VIEW=lef $(VIEW_SESSION)
 	VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/func_view.sdc \
 		VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION)
 	VIEW=liberty VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/func_view.sdc \
 		VIEW_LIBS="$(call orfs_value,FAST_LIB_FILES)" $(VIEW_SESSION)
-	scripts/view_figures --views $(VIEWS) --sdc constraints/func.sdc --out $(VIEWS)/sutton_rlx_ports.txt
+	scripts/view_figures --views $(VIEWS) --sdc $(FUNC_SDC) --out $(VIEWS)/sutton_rlx_ports.txt
 	for corner in SS:slow FF:fast; do \
 		ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
 			SDC_FILE=$(VIEWS)/func_view.sdc CORNER=$${corner%%:*} \
 			OUT_FILE=$(VIEWS)/sutton_rlx_port_derates_$${corner##*:}.txt \
 			openroad -no_init -exit -threads 8 scripts/port_derates.tcl || exit 1; \
 	done
-	for mode in func shift; do \
-		VIEW=sdc VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	for entry in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+		VIEW=sdc VIEW_MODE=$${entry%%:*} VIEW_SDC=$${entry#*:} \
 			VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" $(VIEW_SESSION) || exit 1; \
 	done
 	mkdir -p $(VIEWS)/setup
 	cd $(TECH_DIR) && cp tech.mk tech.rpt dont_use.txt clock_cells.txt hold_buffers.txt $(VIEWS)/setup/
-	cp flow/layer_rc.tcl flow/setup_margins.mk $(VIEWS)/setup/
+	cp flow/layer_rc.tcl $(MARGIN_TABLE_FILE) $(VIEWS)/setup/
 	rm -rf $(VIEWS)/setup/rc_fit $(VIEWS)/setup/margin_table
 	scripts/rc_fit $(RC_FIT_ARGS) --evaluate flow/layer_rc.tcl --out $(VIEWS)/setup/rc_fit \
 		--table $(VIEWS)/setup/rc_fit/refit_layer_rc.tcl > $(VIEWS)/setup/rc_fit.log 2>&1 || true
 	grep -h '^RC_FIT' $(VIEWS)/setup/rc_fit.log
 	test -s $(VIEWS)/setup/rc_fit/rc_fit.rpt
-	scripts/margin_table --signed-off $(ECO_RESULTS)/6_final.odb --spef $(SLOW_SPEF) \
-		--out $(VIEWS)/setup/margin_table
+	RESULTS_DIR=$(RESULTS) SDC_FILE=$(FUNC_SDC) scripts/margin_table --table $(MARGIN_TABLE_FILE) \
+		--signed-off $(ECO_RESULTS)/6_final.odb --spef $(SLOW_SPEF) --out $(VIEWS)/setup/margin_table
 	ls -l $(VIEWS) $(VIEWS)/setup
 
 # SIGN-OFF
@@ -125,16 +207,20 @@ check-floorplan:
 		openroad -no_init -exit -threads 8 scripts/check_floorplan.tcl
 
 congestion:
-	PLACED_DB=$(PLACED) REPORT_DIR=$(FLOW_WORK)/reports/asap7/sutton_rlx/base \
+	PLACED_DB=$(PLACED) REPORT_DIR=$(FLOW_WORK)/reports/asap7/sutton_rlx/$(BASE_VARIANT) \
 		openroad -no_init -exit -threads 8 flow/scripts/congestion.tcl
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench$(GRADE)
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-ci: bench place early check-floorplan
+# The grade's SDC of each mode must equal what constraints/grade.py writes from the release's.
+grade-sdc:
+	python3 constraints/grade.py --check
+
+ci: grade-sdc bench place early check-floorplan
 
 # MODELS
 model:
@@ -167,18 +253,19 @@ xcheck-netlist:
 
 check-cells: tech
 	SLVT_CAP_PERCENT=$(call dont_use,TECH_SLVT_CAP_PERCENT) \
-	ODB_FILE=$(CHECK_DB) REPORT_FILE=build/checks/cell_report.rpt \
+	ODB_FILE=$(CHECK_DB) REPORT_FILE=$(CHECKS_OUT)/cell_report.rpt \
 		openroad -no_init -exit -threads 4 scripts/cell_report.tcl
 
 check-clock:
-	ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) REPORT_FILE=build/checks/clock_report.rpt \
+	SDC_FILE=$(FUNC_SDC) ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) REPORT_FILE=$(CHECKS_OUT)/clock_report.rpt \
 		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 scan-shift:
-	scripts/scan_shift --chains $(RESULTS)/scan_chains.txt $(CHECK_DB)
+	scripts/scan_shift --chains $(RESULTS)/scan_chains.txt --out $(CHECKS_OUT)/scan_shift $(CHECK_DB)
 
 idle-power:
-	scripts/idle_power $(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
+	SDC_FILE=$(FUNC_SDC) scripts/idle_power --period $(PERIOD_NS) --out $(CHECKS_OUT)/idle_power \
+		$(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
 
 # rc-fit judges the flow's table on the final layout and reports a refit beside it. rc-table
 # writes the refit over the flow's table, so every stage must then run again.
@@ -186,12 +273,14 @@ RC_FIT_ARGS = --routed $(ECO_RESULTS)/6_final.odb --unrouted $(RESULTS)/4_cts.od
 	--route-setup flow/scripts/route_layers.tcl
 
 rc-fit:
-	scripts/rc_fit $(RC_FIT_ARGS) --evaluate flow/layer_rc.tcl
+	scripts/rc_fit $(RC_FIT_ARGS) --evaluate flow/layer_rc.tcl --out $(CHECKS_OUT)/rc_fit
 
 rc-table:
 	scripts/rc_fit $(RC_FIT_ARGS) --evaluate "" --table flow/layer_rc.tcl --out build/checks/rc_table
 
 margin-table:
-	scripts/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) $(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
+	RESULTS_DIR=$(RESULTS) SDC_FILE=$(FUNC_SDC) scripts/margin_table --table $(MARGIN_TABLE_FILE) \
+		--out $(CHECKS_OUT)/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) \
+		$(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
 
 checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table

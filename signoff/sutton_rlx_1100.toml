@@ -1,0 +1,85 @@
+# Speed grade sutton_rlx_1100: the released design at a 909 ps core clock, from its own flow
+# variants (make GRADE=1100), SDC of each mode and design description.
+include = "signoff/sutton_rlx_1100.limits.toml"
+design = "design_1100.json"
+
+[files]
+synth = "build/flow/results/asap7/sutton_rlx/base_1100/1_2_yosys.v"
+odb = "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb"
+gds = "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_1100.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/flow/tech/fakeregfile_128x64.lib", typical = "build/flow/tech/fakeregfile_128x64.lib", fast = "build/flow/tech/fakeregfile_128x64.lib" }
+model = ["tb/sutton_tb_pkg.sv", "tb/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops and are stitched after placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_regs.acknowledge_level"]
+reason = "the four-phase register handshake: each level crosses through a two-flop sutton_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_data", "u_reg_port.request_write"]
+reason = "held stable by the front end while its request level is high; the core reads them only once the synchronized level has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held by the core while its acknowledge level is high; the front end captures it only once the synchronized level has risen"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# The checks that the grade runs at its own period or against its own files, each seen to fail
+# on the grade's layout.
+[[fault]]
+name = "stale_grade_sdc"
+build = "sed -i 's/-setup 30/-setup 25/' constraints/func.sdc"
+command = "constraints/grade.py --check"
+says = "out of date"
+
+[[fault]]
+name = "slvt_swap"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb openroad -no_init -exit tests/cases/slvt_swap.tcl"
+command = "make GRADE=1100 check-cells"
+says = "CELL_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.spef"]
+
+[[fault]]
+name = "late_sram_clock"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb openroad -no_init -exit tests/cases/late_sram_clock.tcl"
+command = "make GRADE=1100 check-clock"
+says = "CLOCK_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.spef"]
+
+[[fault]]
+name = "gates_open"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb openroad -no_init -exit tests/cases/gates_open.tcl"
+command = "make GRADE=1100 idle-power"
+says = "IDLE_POWER FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.spef"]
+
+[[fault]]
+name = "tight_margins"
+build = "cp tests/cases/tight_margins.mk flow/setup_margins_1100.mk"
+command = "make GRADE=1100 margin-table"
+says = "MARGIN_TABLE FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base_1100/3_place.odb", "build/flow/results/asap7/sutton_rlx/base_1100/4_cts.odb", "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_1100/6_final.spef"]
