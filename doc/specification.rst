@@ -366,6 +366,39 @@ each margin as follows.
   from. It is derived again (``scripts/margin_table --write``) from each signed-off layout,
   and ``make margin-table`` checks the post-tree slack of the signed-off layout against it.
 
+Speed grade of 1.1 GHz
+----------------------
+
+The grade ``sutton_rlx_1100`` is this design at a 909 ps core clock, for the next HBM3E channel
+grade. It keeps the RTL, the synthesized netlist, the floorplan and outline, the SRAMs, the
+clock gating and the scan of release 1.0, and is built beside it by ``make GRADE=1100`` into
+flow variants of its own. Its sign-off configuration is ``signoff/sutton_rlx_1100.toml`` with
+its own design description (``design_1100.json``, ``clk`` at 0.909 ns).
+
+- Budgets. Every core-clock port budget keeps its share of the period: the update lanes 364 ps
+  (40%), the round handshake and ``rst_n`` 409 ps (45%), the frontier lanes and the scan ports
+  in ``func`` 455 ps (50%). The register port keeps 4 ns on its 100 MHz clock and the shift mode
+  its 10 ns clocks. Uncertainty stays 30 ps for setup and 8 ps for hold, and the derates stay
+  5% (10% on the SRAM). The crossing bound between ``reg_clk`` and ``clk`` is one core period,
+  909 ps, in both modes. ``constraints/grade.py`` writes the grade's SDC of each mode from the
+  release's and ``make ci`` checks that the committed files equal what it writes.
+- Flow. The grade's netlist is the release's synthesis, read with the grade's SDC; synthesis
+  is not run again at the grade's clock. Its flow settings (``flow/config_1100.mk``) differ from
+  the release's in three ways. Every ``repair_design`` keeps 20% of the slew and capacitance
+  limits in hand, since the fitted RC table leaves about a quarter of the nets more than 15%
+  off their extracted capacitance. Placement repair works to a setup margin of 85 ps and the
+  post-tree repair to 35 ps, the release's margin table, since placement sees ideal clocks and
+  estimated wires. After the tree, a lane gate whose branch arrives early against the latest
+  lane branch gets a buffer in front of its clock pin (``flow/scripts/lane_gate_balance.tcl``),
+  because the grant loop runs between registers under different lane gates. The ECO stage is
+  the release's. Floorplan, placement and the tree run on 4 threads and the later stages on 8.
+- Checks. The own checks run at the grade's period and on its files (``make GRADE=1100
+  checks``): idle power with the workload at 909 ps, skew and insertion delay, SLVT share,
+  scan shift, the four-state reset check, the RC fit and the grade's own margin table
+  (``flow/setup_margins_1100.mk``). IR drop takes 5.5 mW for each SRAM.
+- Leakage. SLVT buys the speed and raises leakage, so the SLVT share stays within 25% of cells
+  and leakage at SS and TT is reported beside release 1.0's (``scripts/leakage.tcl``).
+
 Power
 -----
 

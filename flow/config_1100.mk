@@ -22,13 +22,13 @@ export CAP_MARGIN = 20
 # +12 ps and nothing to repair, and release 1.0's layout timed at 909 ps was 80 ps short. So
 # placement repair works to the table's placement margin and the post-tree repair to its tree
 # margin; global route and the ECO repair to zero, as in the release.
-export SUTTON_PLACE_SETUP_MARGIN ?= 0
-export SUTTON_CTS_SETUP_MARGIN ?= 0
+export SUTTON_PLACE_SETUP_MARGIN = 85
+export SUTTON_CTS_SETUP_MARGIN = 35
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/repair_place_1100.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/clock_tree_repair_1100.tcl
 
 # LANE GATES
 # The grant loop runs between registers under different lane gates; the tree builder left
-# their branches up to 19 ps apart. With SUTTON_LANE_BALANCE = 1 the post-tree hook puts a
+# their branches up to 19 ps apart. The post-tree hook puts a
 # buffer in front of each lane gate whose branch is early (flow/scripts/lane_gate_balance.tcl).
-export SUTTON_LANE_BALANCE ?= 0
+export SUTTON_LANE_BALANCE = 1
