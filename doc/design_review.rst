@@ -131,3 +131,57 @@ freeze, and the row gives the reason.
 The review also recomputed the synthesized area. About 9,000 scan flops put it near 6,400 um2
 and the core near 136 um on a side. The core is set from the first synthesis, so only the
 estimate changed.
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the 1.1 GHz grade (specification, Speed grade of 1.1 GHz) was worked through its
+budgets and limits from release 1.0's slack at SS. Each row is covered in the grade's runs
+(``runs/grade-1100.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The worst path from ``front_ready[1]`` through its hold buffer to the scanner's
+       ``emit_bits[6]`` had +25.0 ps at 1.0 ns with a 384.1 ps data path. Uncertainty, the
+       driver, setup and the early capture clock against the mean reference do not scale, so
+       at 909 ps it kept 454 ps against 474.9 ps needed: -20.9 ps.
+     - medium
+     - Closed on the data path: placement repair works to an 85 ps setup margin, which takes
+       the cone's cells to faster sizes and Vt. Its capture clock is not moved, since its FF
+       hold leaves no room.
+     - Sign-off setup and hold on ``front_*`` at SS and FF in the grade's whole run.
+   * - G2
+     - On route-3 the flow's repair left 50 pins over the slew limit on one bitmap net, and an
+       ECO that repaired only setup and hold failed ``electrical``. The grade keeps the RTL and
+       the flow.
+     - medium
+     - The ECO stage is kept as it is, with its slew repair and extraction check. Every
+       ``repair_design`` of the grade's flow keeps 20% of the slew and capacitance limits in
+       hand, so the ECO finds nothing to repair.
+     - ``electrical`` in the grade's sign-off, the flow's final report and the ECO's extraction
+       check on the routed run.
+   * - G3
+     - ``design.json`` gives ``clk`` 1.0 ns. The grade's power check would see the workload at
+       1.0 ns against 909 ps in ``func``, and a 909 ps description would fail release 1.0 the
+       same way.
+     - medium
+     - The grade has its own design description (``design_1100.json``), its own SDC of each mode
+       (the shift SDC's crossing bound at 909 ps too) and runs its own checks at its period.
+     - The grade's ``power`` and ``bench`` checks; release 1.0's ``make`` commands printed
+       unchanged by ``make -n``, and its rebuild giving the released figures.
+   * - G4
+     - On release 1.0, 72.2% of nets are within 15% of their extracted capacitance against 90%,
+       and a table fitted on routed lengths reaches 80.6%. The grade keeps the outline and the
+       table.
+     - low
+     - The fit is judged on the grade's layout, and its spread is listed as on release 1.0
+       unless the layout shows otherwise.
+     - ``make GRADE=1100 rc-fit``.

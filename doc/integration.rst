@@ -332,6 +332,230 @@ budget of 350 ps, the view's 252.0 ps leave 98 ps for the chip's own driver and 
 check's 309.0 ps leave 41 ps. The chip should check the insertion delay with its own driver, for
 example by timing the tile flat with the netlist and SPEF.
 
+The 1.1 GHz grade
+-----------------
+
+The grade ``sutton_rlx_1100`` (specification, Speed grade of 1.1 GHz) has the same pins, grid,
+scan and clocks as release 1.0, with ``clk`` at 909 ps and every core-clock budget at its share
+of that period: 364 ps on the update lanes, 409 ps on the round handshake and ``rst_n``, 455 ps
+on the frontier lanes and the scan ports. ``make GRADE=1100 views`` builds the same set of
+views as release 1.0 into ``build/views_1100/`` from the grade's layout (flow variant
+``eco_1100``), each Liberty view in a session of its own corner, with the grade's SDC of each
+mode and set-up (its margin table is ``flow/setup_margins_1100.mk``).
+
+The table is ``build/views_1100/sutton_rlx_ports.txt``, read in the same way as the one above;
+budgets are on ``clk`` unless the row names another clock. Release 1.0's rooms are those of the
+table above, against its own budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 11 11 10 10 14
+
+   * - Figure
+     - Grade budget
+     - SS
+     - FF
+     - Room at SS
+     - Room at FF
+     - Release 1.0 (SS, FF)
+   * - ``clk`` insertion delay, min to max tree path
+     -
+     - 192.8 to 251.9
+     - 129.3 to 164.5
+     -
+     -
+     - 195.8 to 252.0, 130.3 to 165.9
+   * - ``reg_clk`` insertion delay, min to max tree path
+     -
+     - 45.6 to 51.4
+     - 30.5 to 34.6
+     -
+     -
+     - 47.4 to 55.0, 31.3 to 37.3
+   * - ``upd_*`` inputs, worst setup
+     - 364 max
+     - 195.4
+     - 107.3
+     - +97.7
+     - +273.2
+     - +169.7, +377.6
+   * - ``upd_*`` inputs, worst hold
+     - 0 min
+     - 146.2
+     - 112.4
+     - +46.6
+     - +16.9
+     - +44.2, +14.1
+   * - ``front_ready``, worst setup
+     - 455 max
+     - 106.2
+     - 38.9
+     - +95.9
+     - +250.6
+     - +85.6, +266.6
+   * - ``front_ready``, worst hold
+     - 0 min
+     - 136.7
+     - 99.3
+     - +56.1
+     - +30.0
+     - +61.8, +26.6
+   * - ``round_*_valid`` and ``rst_n``, worst setup
+     - 409 max
+     - 104.5
+     - 17.4
+     - +143.6
+     - +318.1
+     - +194.7, +365.2
+   * - ``round_*_valid`` and ``rst_n``, worst hold
+     - 0 min
+     - 156.8
+     - 111.7
+     - +36.0
+     - +17.5
+     - +61.5, +29.7
+   * - ``reg_*`` inputs, worst setup
+     - 4000 max on ``reg_clk``
+     - 277.9
+     - 143.6
+     - +5670.8
+     - +5821.7
+     - +5642.1, +5803.2
+   * - ``reg_*`` inputs, worst hold
+     - 0 min
+     - -0.9
+     - 9.0
+     - +46.5
+     - +21.5
+     - +46.0, +19.8
+   * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
+     - 455 max
+     - -82.6
+     - -75.3
+     - +284.7
+     - +364.8
+     - +337.4, +413.6
+   * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
+     - 0 min
+     - 181.0
+     - 114.5
+     - +11.8
+     - +14.8
+     - +15.0, +11.8
+   * - ``scan_in[15]`` and ``scan_en``, worst setup
+     - 455 max on ``reg_clk``
+     - 245.7
+     - 152.6
+     - +9247.9
+     - +9357.7
+     - +9194.2, +9301.6
+   * - ``scan_in[15]`` and ``scan_en``, worst hold
+     - 0 min
+     - 8.8
+     - 3.6
+     - +36.8
+     - +26.9
+     - +35.5, +26.7
+   * - ``upd_ready``, latest clock-to-output
+     - 364 max
+     - 408.8
+     - 238.0
+     - +329.0
+     - +436.3
+     - +380.6, +486.6
+   * - ``upd_ready``, earliest clock-to-output
+     - 0 min
+     - 347.8
+     - 210.6
+     - +95.9
+     - +46.1
+     - +119.5, +58.4
+   * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
+     - 455 max
+     - 453.3
+     - 256.8
+     - +193.5
+     - +326.5
+     - +241.6, +364.0
+   * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
+     - 0 min
+     - 334.5
+     - 203.9
+     - +82.7
+     - +39.4
+     - +94.4, +46.6
+   * - ``round_*_ready``, latest clock-to-output
+     - 409 max
+     - 359.1
+     - 213.7
+     - +333.7
+     - +415.5
+     - +389.5, +465.1
+   * - ``round_*_ready``, earliest clock-to-output
+     - 0 min
+     - 345.5
+     - 209.9
+     - +93.6
+     - +45.4
+     - +90.8, +43.9
+   * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
+     - 4000 max on ``reg_clk``
+     - 184.4
+     - 100.6
+     - +5861.2
+     - +5930.0
+     - +5854.9, +5927.1
+   * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
+     - 0 min
+     - 156.5
+     - 88.2
+     - +105.1
+     - +53.5
+     - +103.5, +51.8
+   * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
+     - 455 max
+     - 457.9
+     - 272.2
+     - +188.9
+     - +311.1
+     - +259.1, +370.6
+   * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
+     - 0 min
+     - 324.0
+     - 197.6
+     - +72.1
+     - +33.1
+     - +69.3, +32.5
+   * - ``scan_out[15]``, latest clock-to-output
+     - 455 max on ``reg_clk``
+     - 228.5
+     - 131.7
+     - +9362.1
+     - +9443.9
+     - +9304.4, +9392.5
+   * - ``scan_out[15]``, earliest clock-to-output
+     - 0 min
+     - 222.2
+     - 131.6
+     - +170.8
+     - +97.0
+     - +183.4, +100.2
+
+Every port group of the grade has room at both corners. The clock tree's insertion delay is
+within 5 ps of release 1.0's at each corner. The tightest setup is again on ``front_ready`` at
+SS, with 95.9 ps, 65.9 ps after the uncertainty: the 45 ps that the budget lost was more than
+made up on the data path, which the grade's placement repair took to faster cells. The update
+lanes keep 97.7 ps of setup room at SS, against 169.7 ps on release 1.0, since their budget fell
+by 36 ps and the rest went to the faster clock. On hold the scan inputs on ``clk`` keep 11.8 ps
+at SS (3.8 ps after the uncertainty) and the update inputs 16.9 ps at FF.
+
+With the SDC's derates (``build/views_1100/sutton_rlx_port_derates_slow.txt``, and ``_fast``)
+the worst input setup slack at SS is +54.6 ps on the update lanes and +57.3 ps on
+``front_ready``, and the derates take up to 41.6 ps of it; as for release 1.0, the chip adds that
+margin, since the views carry no derates. With the derates and the uncertainty the least hold
+slack is +2.7 ps at SS and +3.7 ps at FF on the scan inputs on ``clk``, and +5.1 ps at FF on the
+update lanes.
+
 Clocks and resets
 -----------------
 

@@ -445,3 +445,11 @@ two that sat on pending-buffer entry 3 went with that entry (design review row B
 the reset of the dropped flag's sum register, which the flag's own reset overwrites from the second
 reset cycle on, well inside the minimum of eight. One holds a bitmap slice's clock gate open,
 which changes only power: a slice with its enable low has nothing to set or clear.
+
+The 1.1 GHz grade's sign-off draws the same 30 mutants and leaves a third survivor, mutant 13,
+which inverts ``lower_best[2]`` in the merge of bank 3: an update that hits pending-buffer entry 2
+of bank 3 is merged only when it is not lower, which the ports would show. The bench's run
+``random`` catches it with ``clk`` at 1.0 ns. At 909 ps the same run's traffic falls differently
+against the register clock, and no run shows the difference at the ports. The bench is locked for
+the grade, so this is a listed weakness of the bench at the grade's period, not a property of the
+design.

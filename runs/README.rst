@@ -178,3 +178,33 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0 (incremental route)
      - not read
      - check-faults.rst
+   * - grade-a (sutton_rlx_1100, release flow at 909 ps)
+     - 401f5fb
+     - global route
+     - -29.3 before repair, +2.0 after
+     - 0 after repair
+     - repaired to 10 (ideal clocks before the tree)
+     - 0
+     - not routed
+     - 8,773 (taps included)
+     - grade-1100.rst
+   * - grade-b (placement and tree repaired to 85 and 35 ps of margin)
+     - 401f5fb
+     - clock tree
+     - +37.1
+     - 0
+     - repaired to 10
+     - not run
+     - not routed
+     - 8,749 (taps included)
+     - grade-1100.rst
+   * - route-1100 (grade-b with the lane gates balanced, routed, and its ECO)
+     - 401f5fb, settings of 0198ff2
+     - GDS, signed off (grade run 1)
+     - +32.6 (sign-off +32.6)
+     - 0
+     - +6.9 (sign-off +5.7)
+     - 0
+     - 0
+     - 8,633
+     - grade-1100.rst

@@ -109,3 +109,20 @@ Each was run once by hand on a bad input, outside the sign-off command:
   ``make views``) printed ``PORT_DERATES FAIL CORNER is TT, not SS or FF`` with a corner it
   does not take, and ``PORT_DERATES FAIL no max path at front_ready[3] and the others of its
   group`` on the view SDC with the ``front_ready`` delays removed, each with exit status 1.
+
+Checks and reports of the 1.1 GHz grade
+---------------------------------------
+
+- ``constraints/grade.py --check`` compares the grade's committed SDC of each mode with what it
+  writes from the release's. With a comment line added to ``constraints/shift_1100.sdc`` it
+  printed ``grade: out of date: shift_1100.sdc`` and exited with 1. In the grade's sign-off run
+  the fault ``stale_grade_sdc`` (setup uncertainty changed in ``constraints/func.sdc``) made it
+  print ``out of date`` with exit status 1. A rule that matched the wrong number of lines of
+  the release's SDC stopped it while it was written (``scan ... matched 5 lines, expected 6``).
+- The grade's sign-off run planted the faults ``slvt_swap``, ``late_sram_clock``,
+  ``gates_open`` and ``tight_margins`` on the grade's layout (``make GRADE=1100`` with each own
+  check), and each check failed with its FAIL line (``grade-1100.rst``).
+- ``scripts/leakage.tcl`` and ``scripts/path_causes.tcl`` are reports with no limit. With a
+  corner it does not take the first printed ``LEAKAGE FAIL CORNER must be SS, TT or FF, not
+  XX``, and with a database that does not exist the second printed ``PATH_CAUSES FAIL cannot
+  read /nonexistent.odb``, each with exit status 1.

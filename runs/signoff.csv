@@ -15,3 +15,19 @@ sutton_rlx,setup_slack_ns,0.010498
 sutton_rlx,synth_cells,59922
 sutton_rlx,timed_endpoints,53833
 sutton_rlx,wire_length_um,413047
+sutton_rlx_1100,bench_ingress_to_write_cycles,8
+sutton_rlx_1100,bench_peak_updates_per_cycle,8
+sutton_rlx_1100,bench_sustained_updates_per_cycle,4.949
+sutton_rlx_1100,cell_area_um2,8633.12
+sutton_rlx_1100,core_area_um2,24488.8
+sutton_rlx_1100,die_area_um2,25859.6
+sutton_rlx_1100,excepted_endpoints,21000
+sutton_rlx_1100,exceptions,9
+sutton_rlx_1100,hold_slack_ns,0.005745
+sutton_rlx_1100,max_delays_ns,0.909
+sutton_rlx_1100,period_ns,0.909
+sutton_rlx_1100,power_mw,107.714
+sutton_rlx_1100,setup_slack_ns,0.032579
+sutton_rlx_1100,synth_cells,59922
+sutton_rlx_1100,timed_endpoints,53833
+sutton_rlx_1100,wire_length_um,415520

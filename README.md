@@ -8,16 +8,20 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 ![Routed layout of release 1.0: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-3.png)
 
-**Status: release 1.0, signed off by the `signoff` command; one own target open.** The layout
-of flow variant `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL
-with the three-entry pending buffer) gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks
-passed, figures recorded) and in the release run (30 checks, the record compared), with version
-1.6d of the command. The checks cover setup and hold in both modes at every
-corner, slew, clock slew and port skew, static IR drop, gate-level simulation, equivalence,
-crossings, routing, DRC and LVS, and the ten faults of the project's own checks
-(runs/signoff-3.rst). The DRC deck ran on 58 of the die's 289 windows, as the command samples
-them. Of the project's own checks, all pass except the RC fit, which misses its spread target
-(below, and in `signoff/pending`).
+**Status: release 1.0 (1.0 GHz) and the 1.1 GHz grade `sutton_rlx_1100`, both signed off by
+the `signoff` command; one own target open in each.** Release 1.0 is the layout of flow variant
+`eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
+three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
+figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
+the command. The checks cover setup and hold in both modes at every corner, slew, clock slew
+and port skew, static IR drop, gate-level simulation, equivalence, crossings, routing, DRC and
+LVS, and the ten faults of the project's own checks (runs/signoff-3.rst). The DRC deck ran on 58
+of the die's 289 windows, as the command samples them. Of the project's own checks, all pass
+except the RC fit, which misses its spread target (below, and in `signoff/pending`).
+
+The 1.1 GHz grade runs the same RTL, synthesized netlist, floorplan, SRAMs, clock gating and
+scan at a 909 ps core clock, built by `make GRADE=1100` into flow variants of its own; its
+section below gives its verdict, figures and open items.
 
 The RTL is frozen with a three-entry pending buffer (design review row B1). Its synthesis gives
 59,930 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst, and the
@@ -89,11 +93,53 @@ make signoff                         # flow, ECO, whole sign-off run and own che
 make views                           # hand-off views and set-up into build/views/
 ```
 
+## Speed grade of 1.1 GHz (sutton_rlx_1100)
+
+The grade closes the released design at 909 ps for the next HBM3E channel grade (specification,
+Speed grade of 1.1 GHz; design review rows G1 to G4). Every core-clock port budget keeps its
+share of the period, the crossing bound is 909 ps in both modes, and each SRAM is taken at
+5.5 mW. Its flow differs from the release's in three settings (`flow/config_1100.mk`): the
+flow's `repair_design` keeps a 20% slew and capacitance margin, placement repair works to 85 ps
+and post-tree repair to 35 ps of setup margin (release 1.0's margin table), and the lane clock
+gates' branches are balanced after the tree. The ECO stage is the release's.
+
+**Verdict: `SIGNOFF PASS sutton_rlx_1100: 29 passed`** in the grade's whole sign-off run 1 of the
+layout of flow variant `eco_1100`, built at commit 401f5fb with the settings of commit 0198ff2
+(runs/grade-1100.rst). Of the own checks, all pass except the RC fit's spread, as on release
+1.0. The figures below are from that run and from `make GRADE=1100 checks` on the same layout.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +32.6 ps (grant loop), +149.9 ps at TT, +207.4 ps at FF | grade sign-off run 1 |
+| Hold | no violation | +5.7 ps at FF, +24.8 ps at SS | grade sign-off run 1 |
+| Slew and capacitance | within Liberty's limits | 0 pins over; the flow's own repair left none for the ECO | grade sign-off run 1, route-1100 |
+| Port budgets | 40%, 45%, 50% of 909 ps | met at every corner; least setup room `front_ready` 95.9 ps at SS | `make GRADE=1100 views`, doc/integration.rst |
+| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 54.7 ps, 309.3 ps | `make GRADE=1100 check-clock` |
+| SLVT share of cells | at most 25% | 1.20% of 60,565 cells | `make GRADE=1100 check-cells` |
+| Static IR drop per rail, 5.5 mW SRAMs | at most 3% | VDD 1.40%, VSS 1.46% | grade sign-off run 1 |
+| Idle standard-cell power at 909 ps | at most 15% of full load | 2.80% (0.886 of 31.683 mW) | `make GRADE=1100 idle-power` |
+| Scan shift through every chain | 16 chains | pass, longest 672 flops | `make GRADE=1100 scan-shift` |
+| Four-state reset | no X after reset | pass (RTL and netlist) | `make GRADE=1100 xcheck xcheck-netlist` |
+| Margin table of this flow | within its margin | 73.4 ps against 75 ps (table 105 and 75 ps) | `make GRADE=1100 margin-table` |
+| RC fit | mean within 5%, 90% of nets within 15% | mean +2.79%, 71.3% of 5,444 nets (spread missed, as on release 1.0) | `make GRADE=1100 rc-fit` |
+| Bench, mutants, coverage | as release 1.0 | 4.949 and 8.0 updates a cycle, 8 cycles; mutants 27 of 30 and 20 of 20; 99.79% lines, 99.52% branches | grade sign-off run 1 |
+| Leakage of the standard cells, SS and TT | reported beside release 1.0 | 537.0 and 60.32 uW (release 1.0: 528.4 and 59.04 uW) | `scripts/leakage.tcl`, runs/grade-1100.rst |
+| Standard-cell power on the workload (TT) | reported beside release 1.0 | 31.683 mW at 909 ps (release 1.0: 28.777 mW at 1.0 ns) | `make GRADE=1100 idle-power` |
+
+The grade's trials, its routed run and ECO, and the table against release 1.0 (setup and hold at
+each corner with the worst paths, SLVT, leakage, power, hold buffers, cells, skew, IR, RC fit and
+margin table) are in runs/grade-1100.rst; its picture is runs/route-1100.png.
+
+Open in the grade: the RC fit's spread, as on release 1.0; mutant 13 of the command's draw
+survives the bench at 909 ps though the bench catches it at 1.0 ns, and the bench is locked
+for the grade (`signoff/pending`, specification, Verification); the items of release 1.0 below
+that the grade shares (DRC sampling, the SRAM's typical view, the views' missing derates).
+
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | The test command: the grade's SDC check, `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
 | `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
@@ -101,8 +147,10 @@ make views                           # hand-off views and set-up into build/view
 | `make rc-fit`, `make rc-table` | The RC fit of `flow/layer_rc.tcl` on the final layout with a refit beside it; `rc-table` writes the refit over `flow/layer_rc.tcl`, after which every stage runs again |
 | `make checks` | The project's own checks: four-state reset, cells and SLVT, clock skew and insertion, scan shift, idle power, RC fit, margin table |
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
+| `make GRADE=1100 ...` | The same targets for the 1.1 GHz grade: `signoff`, `views` (into `build/views_1100/`), `checks` and the stages run the grade's flow variants `base_1100` and `eco_1100` from the release's synthesis, with `constraints/*_1100.sdc`, `flow/config_1100.mk` and `signoff/sutton_rlx_1100.toml` |
+| `make grade-sdc` | Checks that the grade's SDC of each mode equals what `constraints/grade.py` writes from the release's (part of `make ci`) |
 
-`make signoff` exits with status 2, from the RC fit, whose spread target is open. The release
+`make signoff` and `make GRADE=1100 signoff` exit with status 2, from the RC fit, whose spread target is open. The release
 run from a clean clone of db5c237 is recorded in runs/rebuild-2.rst. An earlier clean-clone rebuild, of
 route-2 at commit 3be0dda, is runs/rebuild-1.rst.
 
@@ -120,9 +168,9 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 | `rtl/` | SystemVerilog, one module per file, top `sutton_rlx` |
 | `tb/` | Top-level testbench, SRAM model |
 | `model/` | Transaction-level reference model, Murphi models |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`; the grade's `func_1100.sdc` and `shift_1100.sdc`, written from them by `grade.py` |
 | `flow/` | ORFS configuration, technology set-up and Tcl hooks |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and reports (leakage, path causes) |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records |
@@ -144,9 +192,17 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
 - Two mutants survive, neither seen at the ports (specification, Verification): the reset
   condition of `u_regs.dropped_any` in bank 0, and the enable of one slice clock gate stuck at
   1, which costs power only.
-- The flow's own `repair_design` judges slew on estimates with no margin for their spread; the
-  ECO repairs what extraction of the routed run shows (runs/flow-route-3.rst). A slew margin in
-  the flow itself was not tried.
+- Release 1.0's flow judges slew in `repair_design` on estimates with no margin for their
+  spread, and its ECO repaired what extraction of the routed run showed (runs/flow-route-3.rst).
+  The grade's flow keeps a 20% margin and left the ECO nothing to repair (runs/grade-1100.rst);
+  release 1.0's flow is kept as released.
+- The grade only: mutant 13 of the command's draw survives the bench at 909 ps, though the
+  bench's run `random` catches it at 1.0 ns; the bench is locked for the grade, so no run was
+  added (`signoff/pending`, specification, Verification).
+- The grade's lane gate balance returned 3.5 ps on the grant loop at the tree, against about
+  15 ps expected: after one lane gate was balanced the next pair of branches, 5.7 ps apart,
+  limited, and the rest of the launch-to-capture difference is the derate on each branch below
+  the common point (runs/grade-1100.rst).
 - The Liberty views carry none of the SDC's 5% derates, because `write_timing_model` writes
   underated arcs. On the released layout the derates take up to 41.8 ps of input setup slack at
   SS and 17.7 ps of input hold slack at FF, which a chip timing the tile by its views must add
