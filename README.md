@@ -8,8 +8,8 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 ![Routed layout of release 1.0: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-3.png)
 
-**Status: release 1.0 (1.0 GHz) and the 1.1 GHz grade `sutton_rlx_1100`, both signed off by
-the `signoff` command; one own target open in each.** Release 1.0 is the layout of flow variant
+**Status: release 1.0 (1.0 GHz) and release 1.1, the 1.1 GHz grade `sutton_rlx_1100`, both
+signed off by the `signoff` command; one own target open in each.** Release 1.0 is the layout of flow variant
 `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
 three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
 figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
@@ -134,6 +134,18 @@ Open in the grade: the RC fit's spread, as on release 1.0; mutant 13 of the comm
 survives the bench at 909 ps though the bench catches it at 1.0 ns, and the bench is locked
 for the grade (`signoff/pending`, specification, Verification); the items of release 1.0 below
 that the grade shares (DRC sampling, the SRAM's typical view, the views' missing derates).
+
+## Release 1.1
+
+Release 1.1 is the grade's layout above: route-1100 with its ECO (flow variant `eco_1100`), built
+by `make GRADE=1100 signoff` from the RTL and constraints of release 1.0 and the flow of commit
+0198ff2. `signoff run signoff/sutton_rlx_1100.toml --release` on it printed `SIGNOFF PASS
+sutton_rlx_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the record
+compared (runs/release-1.1.rst). The RC fit's spread and mutant 13 of the grade's draw, both in
+`signoff/pending`, are the open items; neither is one of the command's failing checks.
+Release 1.0 keeps building as released: every file that its layout build reads is unchanged
+since db5c237 but the Makefile, which prints the same commands for every stage of it, and
+`make eco` rebuilt it in this session to the released figures (runs/grade-1100.rst).
 
 ## Using it
 
