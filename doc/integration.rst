@@ -545,8 +545,8 @@ Every port group of the grade has room at both corners. The clock tree's inserti
 within 5 ps of release 1.0's at each corner. The tightest setup is again on ``front_ready`` at
 SS, with 95.9 ps, 65.9 ps after the uncertainty: the 45 ps that the budget lost was more than
 made up on the data path, which the grade's placement repair took to faster cells. The update
-lanes keep 97.7 ps of setup room at SS, against 169.7 ps on release 1.0, since their budget fell
-by 36 ps and the rest went to the faster clock. On hold the scan inputs on ``clk`` keep 11.8 ps
+lanes keep 97.7 ps of setup room at SS, against 169.7 ps on release 1.0: the period is 91 ps shorter,
+the outside delay 36 ps shorter, and their worst setup at the pins 17 ps longer. On hold the scan inputs on ``clk`` keep 11.8 ps
 at SS (3.8 ps after the uncertainty) and the update inputs 16.9 ps at FF.
 
 With the SDC's derates (``build/views_1100/sutton_rlx_port_derates_slow.txt``, and ``_fast``)

@@ -224,12 +224,21 @@ figure at each grade's period.
    * - Setup at SS (worst path)
      - +10.5 ps (grant loop, lane gate 3 to 0)
      - +32.6 ps (grant loop, lane gate 3 to 0)
-   * - Setup at TT, FF
-     - +158.7 ps, +221.0 ps
-     - +149.9 ps, +207.4 ps
-   * - Hold at SS, FF
-     - +28.0 ps, +6.1 ps
-     - +24.8 ps, +5.7 ps
+   * - Setup at TT (worst path)
+     - +158.7 ps (``front_ready[3]`` to ``u_scanner/front_vertex[113]``)
+     - +149.9 ps (``front_ready[2]`` to ``u_scanner/front_distance[91]``)
+   * - Setup at FF (worst path)
+     - +221.0 ps (``front_ready[3]`` to ``u_scanner/front_vertex[113]``)
+     - +207.4 ps (``scan_en`` to ``u_round/phase[2]``, scan enable pin)
+   * - Hold at SS (worst path)
+     - +28.0 ps (``scan_in[14]`` to a lane 3 scan input)
+     - +24.8 ps (``scan_in[5]`` to ``g_bank[7].u_merge/near_distance[45]``, scan input)
+   * - Hold at FF (worst path)
+     - +6.1 ps (``upd_vertex[250]`` to ``g_lane[7].u_ingress/slot_vertex[26]``)
+     - +5.7 ps (``scan_in[0]`` to ``g_lane[6].u_ingress/slot_vertex[17]``, scan input)
+   * - Setup at SS in shift mode
+     - not recorded
+     - +275.8 ps
    * - SLVT share of cells
      - 1.01%
      - 1.20%
