@@ -208,3 +208,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,633
      - grade-1100.rst
+   * - rebuild-3 (release 1.1)
+     - ac35ad4
+     - GDS, signed off, from a clean clone
+     - +32.6 (sign-off +32.6)
+     - 0
+     - +6.9 (sign-off +5.7)
+     - 0
+     - 0
+     - 8,633
+     - rebuild-3.rst

@@ -147,6 +147,12 @@ Release 1.0 keeps building as released: every file that its layout build reads i
 since db5c237 but the Makefile, which prints the same commands for every stage of it, and
 `make eco` rebuilt it in this session to the released figures (runs/grade-1100.rst).
 
+A clean clone of the release commit ac35ad4 rebuilt the grade (runs/rebuild-3.rst):
+`make GRADE=1100 signoff` took 92.5 minutes (exit status 2 from the RC fit) and gave the same
+final database and netlist byte for byte, `SIGNOFF PASS` with the record compared, and the own-check
+figures above; `make GRADE=1100 views` took 9.2 minutes and gave the same views. A clean clone
+of ac35ad4 passed `.ci/run` (rc 0) in 651 s, with CI=true and an empty HOME.
+
 ## Using it
 
 | Command | What it does |
