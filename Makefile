@@ -4,10 +4,12 @@ FLOW_WORK ?= $(PROJECT)/build/flow
 TECH_DIR ?= $(PROJECT)/build/flow/tech
 MODEL_DIR := build/model
 
-# SPEED GRADES
+# SPEED GRADES AND DERIVATIVES
 # GRADE empty builds release 1.0 at 1.0 GHz. GRADE=1100 builds the 1.1 GHz grade sutton_rlx_1100:
 # the release's synthesis, in flow variants of its own, with its own SDC of each mode, flow
 # settings (flow/config_1100.mk), margin table, sign-off configuration and views folder.
+# GRADE=lp builds the low-power derivative sutton_rlx_lp at 1.0 GHz from its own RTL (rtl_lp/
+# in place of the released files of the same name), synthesis and flow variant (flow/lp/).
 GRADE ?=
 ifeq ($(GRADE),)
 SIGNOFF_CONFIG := signoff/sutton_rlx.toml
@@ -21,6 +23,7 @@ PERIOD_NS := 1.0
 VIEWS := $(PROJECT)/build/views
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full
 CHECKS_OUT := build/checks
+DESIGN_JSON := design.json
 else ifeq ($(GRADE),1100)
 SIGNOFF_CONFIG := signoff/sutton_rlx_1100.toml
 FLOW_CONFIG := flow/config_1100.mk
@@ -33,8 +36,22 @@ PERIOD_NS := 0.909
 VIEWS := $(PROJECT)/build/views_1100
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full_1100
 CHECKS_OUT := build/checks_1100
+DESIGN_JSON := design_1100.json
+else ifeq ($(GRADE),lp)
+SIGNOFF_CONFIG := signoff/sutton_rlx_lp.toml
+FLOW_CONFIG := flow/lp/config.mk
+BASE_VARIANT := base_lp
+ECO_VARIANT := eco_lp
+FUNC_SDC := constraints/func_lp.sdc
+SHIFT_SDC := constraints/shift_lp.sdc
+MARGIN_TABLE_FILE := flow/lp/setup_margins.mk
+PERIOD_NS := 1.0
+VIEWS := $(PROJECT)/build/views_lp
+SIGNOFF_OUT := $(PROJECT)/build/signoff/full_lp
+CHECKS_OUT := build/checks_lp
+DESIGN_JSON := design_lp.json
 else
-$(error GRADE is empty for release 1.0 or 1100 for the 1.1 GHz grade, not '$(GRADE)')
+$(error GRADE is empty for release 1.0, 1100 for the 1.1 GHz grade or lp for the low-power derivative, not '$(GRADE)')
 endif
 
 RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/$(BASE_VARIANT)
@@ -83,6 +100,29 @@ route: cts
 
 final: route
 	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" finish
+else ifeq ($(GRADE),lp)
+# The derivative synthesizes its own RTL. Synthesis, routing and finishing run on 8 threads and
+# floorplan, placement and the clock tree on 4, each pinned, since a stage repeats exactly only
+# at a fixed thread count.
+ORFS_LP = $(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)"
+
+synth: tech
+	$(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_SYNTH_DONT_USE)" synth
+
+floorplan: synth
+	$(ORFS_LP) NUM_CORES=4 floorplan
+
+place: floorplan
+	$(ORFS_LP) NUM_CORES=4 place
+
+cts: place
+	$(ORFS_LP) NUM_CORES=4 cts
+
+route: cts
+	$(ORFS_LP) route
+
+final: route
+	$(ORFS_LP) finish
 else
 # A grade starts from the release's synthesis: the release's netlist with the grade's SDC
 # becomes the grade's 1_synth.odb. ORFS's own stage targets would synthesize again at the
@@ -220,7 +260,39 @@ early:
 grade-sdc:
 	python3 constraints/grade.py --check
 
-ci: grade-sdc bench place early check-floorplan
+# LOW-POWER DERIVATIVE SOURCES
+# The derivative's copies of released RTL files are the released file with a patch applied,
+# and its SDC of each mode is the release's below a first line of its own. lp-sources fails
+# when a committed copy differs from what the rules give.
+LP_PATCHES := $(wildcard rtl_lp/*.patch)
+
+.PHONY: lp-rtl lp-sources
+
+lp-rtl: $(LP_PATCHES:.patch=.sv)
+
+rtl_lp/%.sv: rtl/%.sv rtl_lp/%.patch
+	patch --quiet --output=$@ rtl/$*.sv rtl_lp/$*.patch
+
+lp-sources:
+	for patch in $(LP_PATCHES); do \
+		name=$$(basename $$patch .patch); \
+		patch --quiet --output=- rtl/$$name.sv $$patch | cmp -s - rtl_lp/$$name.sv \
+			|| { echo "LP_SOURCES FAIL rtl_lp/$$name.sv is out of date with its patch"; exit 1; }; \
+	done
+	for mode in func shift; do \
+		tail -n +2 constraints/$${mode}_lp.sdc | cmp -s - constraints/$$mode.sdc \
+			|| { echo "LP_SOURCES FAIL constraints/$${mode}_lp.sdc differs from the release's"; exit 1; }; \
+	done
+	@echo "LP_SOURCES PASS $(words $(LP_PATCHES)) patched RTL files, 2 SDC files"
+
+# Every bench run on the derivative and on release 1.0, with their port traces compared wherever
+# the data is qualified.
+.PHONY: trace-compare
+
+trace-compare:
+	scripts/trace_compare
+
+ci: grade-sdc lp-sources trace-compare bench place early check-floorplan
 
 # MODELS
 model:
@@ -246,7 +318,7 @@ TYPICAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 	checks
 
 xcheck:
-	scripts/xcheck.sh
+	DESIGN_JSON=$(DESIGN_JSON) scripts/xcheck.sh
 
 xcheck-netlist:
 	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v
@@ -257,7 +329,7 @@ check-cells: tech
 		openroad -no_init -exit -threads 4 scripts/cell_report.tcl
 
 check-clock:
-	SDC_FILE=$(FUNC_SDC) ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) REPORT_FILE=$(CHECKS_OUT)/clock_report.rpt \
+	SRAM_GATES=$(if $(filter lp,$(GRADE)),1,0) SDC_FILE=$(FUNC_SDC) ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) REPORT_FILE=$(CHECKS_OUT)/clock_report.rpt \
 		openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 scan-shift:
@@ -283,4 +355,5 @@ margin-table:
 		--out $(CHECKS_OUT)/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) \
 		$(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
 
-checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table
+checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table \
+	$(if $(filter lp,$(GRADE)),lp-sources trace-compare)

@@ -121,6 +121,33 @@ if {[catch {
   if {$macro_pins != $macro_clock_pins || $macro_pins == 0} {
     error "$macro_pins of $macro_clock_pins SRAM clock pins are on the clk network"
   }
+
+  # SRAM CLOCK GATES
+  # With SRAM_GATES=1 (the low-power derivative) every SRAM clock pin must be the only load of
+  # a clock gate's output.
+  set gated_pins 0
+  foreach iterm $sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set loads 0
+    set gated 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      } elseif {[$other isOutputSignal] && [string match "ICG*" [[[$other getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated && $loads == 1} {
+      incr gated_pins
+    }
+  }
+  set require_gates [expr {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)}]
+  if {$require_gates && $gated_pins != $macro_clock_pins} {
+    error "$gated_pins of $macro_clock_pins SRAM clock pins are behind a clock gate of their own"
+  }
+
   set flop_count 0
   foreach cell [all_registers -clock [get_clocks clk] -edge_triggered -cells] {
     if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
@@ -162,6 +189,7 @@ if {[catch {
   puts $report [format "latency mean %7.1f ps" $mean]
   puts $report [format "skew         %7.1f ps (limit %.0f, latest less earliest sink)" $skew $skew_limit]
   puts $report [format "SRAM pins    %7.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
+  puts $report [format "SRAM gates   %d of %d SRAM clock pins each behind a gate of its own" $gated_pins $macro_clock_pins]
   puts $report ""
   puts $report "latest sinks"
   foreach entry [lrange [lreverse $latencies] 0 [expr {$worst_listed - 1}]] {
@@ -177,8 +205,8 @@ if {[catch {
   # Path-based skew for comparison; only the global figure above is judged.
   report_clock_skew -setup
 
-  set figures [format "skew %.1f ps (limit %.0f), insertion delay %.1f ps max, %.1f min, %.1f mean (limit %.0f), %d sinks" \
-    $skew $skew_limit $latest $earliest $mean $latency_limit [llength $latencies]]
+  set figures [format "skew %.1f ps (limit %.0f), insertion delay %.1f ps max, %.1f min, %.1f mean (limit %.0f), %d sinks, %d SRAM pins gated alone" \
+    $skew $skew_limit $latest $earliest $mean $latency_limit [llength $latencies] $gated_pins]
   if {$skew > $skew_limit || $latest > $latency_limit} {
     puts "CLOCK_REPORT FAIL $figures"
     exit 1

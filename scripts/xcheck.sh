@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/xcheck.sh [NETLIST.v]   (RTL from design.json when no netlist is given)
+# Usage: scripts/xcheck.sh [NETLIST.v]   (RTL from $DESIGN_JSON, default design.json, when no netlist is given)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/xcheck
@@ -14,7 +14,7 @@ python3 scripts/kit_cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 if [ $# -ge 1 ]; then
   design=("$1")
 else
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 fi
 models=(tb/sutton_tb_pkg.sv tb/fakeregfile_128x64.sv)
 

@@ -1,0 +1,106 @@
+# Low-power derivative sutton_rlx_lp: release 1.0 at 1.0 GHz with each SRAM clock gated per
+# access, from its own RTL, flow variant (make GRADE=lp), SDC of each mode and design description.
+include = "signoff/sutton_rlx_lp.limits.toml"
+design = "design_lp.json"
+
+[files]
+synth = "build/flow/results/asap7/sutton_rlx/base_lp/1_2_yosys.v"
+odb = "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb"
+gds = "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func_lp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_lp.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { slow = "build/flow/tech/fakeregfile_128x64.lib", typical = "build/flow/tech/fakeregfile_128x64.lib", fast = "build/flow/tech/fakeregfile_128x64.lib" }
+model = ["tb/sutton_tb_pkg.sv", "tb/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops and are stitched after placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_regs.acknowledge_level"]
+reason = "the four-phase register handshake: each level crosses through a two-flop sutton_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_data", "u_reg_port.request_write"]
+reason = "held stable by the front end while its request level is high; the core reads them only once the synchronized level has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held by the core while its acknowledge level is high; the front end captures it only once the synchronized level has risen"
+
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+# The checks that the derivative runs against its own sources, layout or period, each seen to
+# fail on the derivative's files.
+[[fault]]
+name = "stale_lp_rtl"
+build = "sed -i 's/in_valid | read_enable;/in_valid;/' rtl_lp/sutton_bank.sv"
+command = "make lp-sources"
+says = "LP_SOURCES FAIL"
+
+[[fault]]
+name = "lp_write_gate"
+patch = "tests/faults/lp_write_gate.patch"
+command = "make trace-compare"
+says = "TRACE_COMPARE FAIL"
+
+[[fault]]
+name = "shared_sram_clock"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb openroad -no_init -exit tests/cases/shared_sram_clock.tcl"
+command = "make GRADE=lp check-clock"
+says = "CLOCK_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.spef"]
+
+[[fault]]
+name = "late_sram_clock"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb openroad -no_init -exit tests/cases/late_sram_clock.tcl"
+command = "make GRADE=lp check-clock"
+says = "CLOCK_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb openroad -no_init -exit tests/cases/slvt_swap.tcl"
+command = "make GRADE=lp check-cells"
+says = "CELL_REPORT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.spef"]
+
+[[fault]]
+name = "gates_open"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb openroad -no_init -exit tests/cases/gates_open.tcl"
+command = "make GRADE=lp idle-power"
+says = "IDLE_POWER FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.spef"]
+
+[[fault]]
+name = "scan_broken"
+build = "ODB_FILE=build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb openroad -no_init -exit tests/cases/scan_broken.tcl"
+command = "make GRADE=lp scan-shift"
+says = "SCAN_SHIFT FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.spef"]
+
+[[fault]]
+name = "tight_margins"
+build = "cp tests/cases/tight_margins.mk flow/lp/setup_margins.mk"
+command = "make GRADE=lp margin-table"
+says = "MARGIN_TABLE FAIL"
+needs = ["build/flow/results/asap7/sutton_rlx/base_lp/3_place.odb", "build/flow/results/asap7/sutton_rlx/base_lp/4_cts.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_lp/6_final.spef"]
