@@ -294,6 +294,17 @@ trace-compare:
 
 ci: grade-sdc lp-sources trace-compare bench place early check-floorplan
 
+# POWER SPLIT
+# Release 1.0's sign-off power by SRAM pin, unit and register group, with each bank's accesses
+# counted in an RTL run of the bench's workload. It reads a sign-off power run of release 1.0
+# (signoff run signoff/sutton_rlx.toml --only power --out POWER_RUN) and starts none.
+POWER_RUN ?= build/signoff/power_rel
+
+.PHONY: power-split
+
+power-split:
+	scripts/power_split --run $(POWER_RUN) --out build/power_split
+
 # MODELS
 model:
 	mkdir -p $(MODEL_DIR)
