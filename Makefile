@@ -274,12 +274,12 @@ rtl_lp/%.sv: rtl/%.sv rtl_lp/%.patch
 	patch --quiet --output=$@ rtl/$*.sv rtl_lp/$*.patch
 
 lp-sources:
-	for patch in $(LP_PATCHES); do \
+	@for patch in $(LP_PATCHES); do \
 		name=$$(basename $$patch .patch); \
 		patch --quiet --output=- rtl/$$name.sv $$patch | cmp -s - rtl_lp/$$name.sv \
 			|| { echo "LP_SOURCES FAIL rtl_lp/$$name.sv is out of date with its patch"; exit 1; }; \
 	done
-	for mode in func shift; do \
+	@for mode in func shift; do \
 		tail -n +2 constraints/$${mode}_lp.sdc | cmp -s - constraints/$$mode.sdc \
 			|| { echo "LP_SOURCES FAIL constraints/$${mode}_lp.sdc differs from the release's"; exit 1; }; \
 	done
@@ -349,6 +349,19 @@ scan-shift:
 idle-power:
 	SDC_FILE=$(FUNC_SDC) scripts/idle_power --period $(PERIOD_NS) --out $(CHECKS_OUT)/idle_power \
 		$(if $(TYPICAL_SPEF),--spef $(TYPICAL_SPEF)) $(CHECK_DB)
+
+# TREE POWER
+# Power on the bench's workload run from a stage database with a built tree, with the SRAM
+# figure of the limits. Parasitics are estimated from placement unless TREE_SPEF names a SPEF.
+TREE_DB ?= $(RESULTS)/4_cts.odb
+TREE_SPEF ?=
+
+.PHONY: tree-power
+
+tree-power:
+	SDC_FILE=$(FUNC_SDC) DESIGN_JSON=$(DESIGN_JSON) LIMITS_FILE=$(SIGNOFF_CONFIG:.toml=.limits.toml) \
+		scripts/tree_power --period $(PERIOD_NS) --out $(CHECKS_OUT)/tree_power \
+		$(if $(TREE_SPEF),--spef $(TREE_SPEF)) $(TREE_DB)
 
 # rc-fit judges the flow's table on the final layout and reports a refit beside it. rc-table
 # writes the refit over the flow's table, so every stage must then run again.

@@ -226,6 +226,10 @@ its transfer in that cycle. Lanes of one beat may be taken by the edge fetcher i
 cycles. ``front_vertex`` is ``{VERTEX_BASE[31:11], L}`` and ``front_distance`` is the vertex's
 distance at the end of the round.
 
+``front_vertex`` and ``front_distance`` are defined only while ``front_valid`` is high. On an
+invalid lane, release 1.0 can show unknown data, and the low-power derivative ``sutton_rlx_lp``
+can show an earlier distance that its SRAM read still holds.
+
 The edge fetcher must store the frontier it receives (up to 2,048 entries per tile) and send the
 updates that it derives from it only after every tile has accepted the next ``round_start``.
 A tile that has ended its round drops updates until then, and a tile still in DRAIN holds

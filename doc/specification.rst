@@ -399,6 +399,45 @@ its own design description (``design_1100.json``, ``clk`` at 0.909 ns).
 - Leakage. SLVT buys the speed and raises leakage, so the SLVT share stays within 25% of cells
   and leakage at SS and TT is reported beside release 1.0's (``scripts/leakage.tcl``).
 
+Low-power derivative
+--------------------
+
+The derivative ``sutton_rlx_lp`` is release 1.0 at 1.0 GHz with each SRAM clock gated per
+access. Release 1.0 spends 76.46 mW of its 98.70 mW on the workload in the eight SRAMs, and
+35.28 mW of that is the macro's 1.345 pJ on every edge of ``rclk`` and ``wclk``, which both
+toggle on every cycle that the bank's root gate is open (82% of the run), whether the bank reads
+or writes. On the workload a bank reads on 53.5% of the cycles and writes on 11.2%
+(``runs/lp-measure.rst``). The derivative is built beside the releases by ``make GRADE=lp``, and
+signed off by ``signoff/sutton_rlx_lp.toml`` with its own design description
+(``design_lp.json``).
+
+- SRAM clock gates. Each SRAM wrapper (``rtl_lp/sutton_bank_sram.sv``) has two clock gates of
+  its own under the bank's root gate, both the project's clock-gate wrapper with their test
+  enable on ``scan_en``. The write gate opens on the SRAM write enable, exactly the writes
+  (INIT writes included). The read gate opens on every valid update into the bank or drain read
+  (``in_valid | read_enable``), a superset of the reads, so the pending-buffer match stays off
+  its enable path. Both enables are register outputs through at most four gates.
+- Held read data. A cycle without a read edge holds the SRAM's last read data, where release 1.0's
+  macro returns unknown data. The scanner's walking stage loads ``front_distance`` from the read
+  data while ``front_valid`` is low, so the ports differ from release 1.0's only in
+  ``front_distance`` on lanes whose ``front_valid`` is low (interface note, Frontier).
+- Sources. The bank and top files are the released ones with a patch (``rtl_lp/*.patch``),
+  which passes ``scan_en`` and the read clock enable down to the wrapper. The released files are
+  not touched, since the synthesized netlist carries their source lines. ``make lp-sources``
+  checks that the committed copies equal the patched files, and that the derivative's SDC of each
+  mode is release 1.0's.
+- Clock structure. The flow variant (``flow/lp/``) fixes each SRAM's two gates on the row of its
+  clock pins, on the channel side, and swaps them to SLVT. The gates are held off the tree while
+  it is built. After it, each pair is hung on the net of its bank's subtree that brings its macro
+  pins nearest 10 ps before the median register arrival, measured over four trials, because an
+  ICG into a macro pin takes twice a leaf buffer and late SRAM clocks cost hold buffers on the
+  macro's inputs. The north banks' gates hang from the root buffer of their subtree, the others
+  from it or one level below. The release's post-tree hook then balances the registers and
+  repairs setup and hold. The bank root gates stay as in the release.
+- Register groups. The merge stage's lane registers, the pending-buffer entries and the bitmap's
+  flag groups each gain more than a leaf gate's own power on the workload (0.24 to 1.81 mW net
+  a group, ``runs/lp-measure.rst``). They are not gated in this release.
+
 Power
 -----
 
