@@ -185,3 +185,60 @@ budgets and limits from release 1.0's slack at SS. Each row is covered in the gr
      - The fit is judged on the grade's layout, and its spread is listed as on release 1.0
        unless the layout shows otherwise.
      - ``make GRADE=1100 rc-fit``.
+
+Review of the low-power derivative plan
+---------------------------------------
+
+The plan of the derivative (specification, Low-power derivative) was worked through release
+1.0's flow scripts, RTL and power figures. Each row is covered by a test or run recorded in
+``runs/lp-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Release 1.0's clock scripts fix every clock gate beside the clock root and hang both
+       SRAM clock pins on one buffer fed from the pins' old net. With SRAM gates that net is a
+       gate's output with no sink, and widened it would put ``rclk`` and ``wclk`` back on one
+       ungated buffer.
+     - high
+     - The derivative's flow variant (``flow/lp/``) fixes each SRAM's gates beside its clock
+       pins, holds them off the tree and hangs them on their bank's subtree by measured
+       arrival. The released scripts are sourced unchanged.
+     - ``make GRADE=lp check-clock``: 16 of 16 SRAM clock pins each behind a gate of its own,
+       seen to fail on a shared pin (fault ``shared_sram_clock``); the workload's SRAM clock
+       power falls from 35.28 to 13.97 mW, ``rclk`` toggling on reads and ``wclk`` on writes.
+   * - L2
+     - A second gate stage costs 33 to 41 ps at SS, and release 1.0 keeps 30 ps of skew and
+       41 ps of insertion delay in hand. A gate over the ``front_ready`` capture registers would
+       take their FF hold room.
+     - medium
+     - The SRAM gates are SLVT and tapped early by their own delay, 10 ps before the median
+       register arrival. No register group is gated in this release, so no gate stands over
+       another or over the ``front_ready`` registers.
+     - ``make GRADE=lp check-clock`` on the first trees and the routed layout, and the
+       sign-off's clock and FF hold items.
+   * - L3
+     - A held SRAM read leaves a real distance in ``front_distance`` at the first walking edge,
+       where release 1.0 shows unknown data, so a plain port-trace comparison fails while
+       ``front_valid`` is low.
+     - medium
+     - The comparison takes ``front_*`` data only with ``front_valid``, ``reg_rdata`` only with
+       ``reg_ack``, and release 1.0's unknown bits as matching anything.
+     - ``make trace-compare`` on all twelve bench runs, in ``make ci``, seen to fail on a write
+       gate that misses the INIT writes (fault ``lp_write_gate``).
+   * - L4
+     - The synthesized netlist carries source attributes, so an edit to a released RTL file, or
+       a new file in ``rtl/``, changes release 1.0's netlist.
+     - low
+     - The derivative's RTL is in ``rtl_lp/``, read only by its own design description and flow
+       variant. Its copies of released files are patches applied to them, checked by ``make
+       lp-sources``.
+     - The release 1.2 clean-clone run: the files that releases 1.0 and 1.1 build from, unchanged
+       since their release commits.

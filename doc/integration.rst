@@ -556,6 +556,250 @@ margin, since the views carry no derates. With the derates and the uncertainty t
 slack is +2.7 ps at SS and +3.7 ps at FF on the scan inputs on ``clk``, and +5.1 ps at FF on the
 update lanes.
 
+The low-power derivative
+------------------------
+
+The derivative ``sutton_rlx_lp`` (specification, Low-power derivative) is release 1.0 with the
+read and write clocks of each SRAM gated per access. It has the same pins, grid, scan, clocks
+and budgets as release 1.0, and its SDC of each mode is release 1.0's. ``make GRADE=lp views``
+builds the same set of views into ``build/views_lp/`` from the derivative's layout (flow variant
+``eco_lp``), each Liberty view in a session of its own corner, with the derivative's set-up (its
+margin table is ``flow/lp/setup_margins.mk``, 120 ps at placement and 40 ps after the clock
+tree).
+
+The table is ``build/views_lp/sutton_rlx_ports.txt``, read in the same way as the first one.
+Budgets are on ``clk`` unless the row names another clock, and release 1.0's rooms are those of
+the first table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 11 11 10 10 14
+
+   * - Figure
+     - Budget
+     - SS
+     - FF
+     - Room at SS
+     - Room at FF
+     - Release 1.0 (SS, FF)
+   * - ``clk`` insertion delay, min to max tree path
+     -
+     - 196.6 to 244.9
+     - 128.1 to 160.4
+     -
+     -
+     - 195.8 to 252.0, 130.3 to 165.9
+   * - ``reg_clk`` insertion delay, min to max tree path
+     -
+     - 45.6 to 50.6
+     - 30.3 to 34.4
+     -
+     -
+     - 47.4 to 55.0, 31.3 to 37.3
+   * - ``upd_*`` inputs, worst setup
+     - 400 max
+     - 192.0
+     - 72.1
+     - +163.2
+     - +367.5
+     - +169.7, +377.6
+   * - ``upd_*`` inputs, worst hold
+     - 0 min
+     - 146.0
+     - 112.5
+     - +50.5
+     - +15.6
+     - +44.2, +14.1
+   * - ``front_ready``, worst setup
+     - 500 max
+     - 178.1
+     - 71.4
+     - +77.0
+     - +268.2
+     - +85.6, +266.6
+   * - ``front_ready``, worst hold
+     - 0 min
+     - 132.7
+     - 100.1
+     - +63.8
+     - +28.0
+     - +61.8, +26.6
+   * - ``round_*_valid`` and ``rst_n``, worst setup
+     - 450 max
+     - 86.2
+     - 2.5
+     - +218.9
+     - +387.1
+     - +194.7, +365.2
+   * - ``round_*_valid`` and ``rst_n``, worst hold
+     - 0 min
+     - 110.5
+     - 98.8
+     - +86.1
+     - +29.3
+     - +61.5, +29.7
+   * - ``reg_*`` inputs, worst setup
+     - 4000 max on ``reg_clk``
+     - 280.0
+     - 146.8
+     - +5669.4
+     - +5818.8
+     - +5642.1, +5803.2
+   * - ``reg_*`` inputs, worst hold
+     - 0 min
+     - 0.1
+     - 9.3
+     - +45.5
+     - +21.0
+     - +46.0, +19.8
+   * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
+     - 500 max
+     - -67.8
+     - -69.0
+     - +322.9
+     - +408.7
+     - +337.4, +413.6
+   * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
+     - 0 min
+     - 195.3
+     - 123.2
+     - +1.2
+     - +4.9
+     - +15.0, +11.8
+   * - ``scan_in[15]`` and ``scan_en``, worst setup
+     - 500 max on ``reg_clk``
+     - 253.3
+     - 161.7
+     - +9196.0
+     - +9303.9
+     - +9194.2, +9301.6
+   * - ``scan_in[15]`` and ``scan_en``, worst hold
+     - 0 min
+     - -5.1
+     - -13.4
+     - +50.7
+     - +43.7
+     - +35.5, +26.7
+   * - ``upd_ready``, latest clock-to-output
+     - 400 max
+     - 407.1
+     - 239.2
+     - +389.4
+     - +488.9
+     - +380.6, +486.6
+   * - ``upd_ready``, earliest clock-to-output
+     - 0 min
+     - 350.9
+     - 214.6
+     - +106.0
+     - +54.2
+     - +119.5, +58.4
+   * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
+     - 500 max
+     - 420.7
+     - 241.8
+     - +275.9
+     - +386.3
+     - +241.6, +364.0
+   * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
+     - 0 min
+     - 334.5
+     - 201.9
+     - +89.6
+     - +41.5
+     - +94.4, +46.6
+   * - ``round_*_ready``, latest clock-to-output
+     - 450 max
+     - 375.4
+     - 228.5
+     - +371.2
+     - +449.6
+     - +389.5, +465.1
+   * - ``round_*_ready``, earliest clock-to-output
+     - 0 min
+     - 358.9
+     - 222.1
+     - +114.0
+     - +61.7
+     - +90.8, +43.9
+   * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
+     - 4000 max on ``reg_clk``
+     - 209.4
+     - 109.8
+     - +5836.2
+     - +5920.5
+     - +5854.9, +5927.1
+   * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
+     - 0 min
+     - 154.7
+     - 86.2
+     - +104.1
+     - +51.9
+     - +103.5, +51.8
+   * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
+     - 500 max
+     - 380.6
+     - 231.6
+     - +315.9
+     - +396.5
+     - +259.1, +370.6
+   * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
+     - 0 min
+     - 325.6
+     - 196.8
+     - +80.8
+     - +36.5
+     - +69.3, +32.5
+   * - ``scan_out[15]``, latest clock-to-output
+     - 500 max on ``reg_clk``
+     - 261.5
+     - 148.7
+     - +9284.1
+     - +9381.6
+     - +9304.4, +9392.5
+   * - ``scan_out[15]``, earliest clock-to-output
+     - 0 min
+     - 258.3
+     - 146.1
+     - +207.6
+     - +111.7
+     - +183.4, +100.2
+
+Every port group of the derivative has room at both corners, but the scan inputs on ``clk`` keep
+less hold room than the uncertainty. The clock tree's insertion delay at the pins is within 8 ps
+of release 1.0's at each corner, and its max tree path at SS is 7.1 ps shorter. The tightest
+setup is again on ``front_ready`` at SS, with 77.0 ps, 47.0 ps after the uncertainty, against
+85.6 ps on release 1.0. Its worst setup at the pins is 15.7 ps longer and that of the update
+lanes 13.7 ps longer, and the shorter tree path gives 7.1 ps of this back, which leaves the
+update lanes 163.2 ps against 169.7 ps. The round handshake gains 24.2 ps of setup room and the
+scan inputs on ``clk`` lose 14.5 ps. No output has less than 275.9 ps of setup room or 36.5 ps of
+hold room. On hold the scan inputs on ``clk`` keep 1.2 ps at SS and 4.9 ps at FF, against 15.0
+and 11.8 ps on release 1.0, which is 6.8 and 3.1 ps short of the uncertainty. Their worst hold
+arc at SS, from ``scan_in[1]``, is 14.5 ps longer than release 1.0's. Every other input group
+keeps at least 15.6 ps of hold room (the update lanes at FF).
+
+The derivative's clock check on the same layout (``make GRADE=lp checks``, runs/lp-1.rst)
+measured 259.7 to 302.6 ps at SS over every sink, with 42.8 ps of skew, against 259.3 to
+309.0 ps and 49.7 ps on release 1.0. Its 302.6 ps leave 47 ps of the insertion delay budget of
+350 ps for the chip's own driver and edge, and the view's 244.9 ps leave 105 ps.
+
+With the SDC's derates (``build/views_lp/sutton_rlx_port_derates_slow.txt``, and ``_fast``)
+the worst input setup slack at SS is +109.7 ps on the update lanes and +25.0 ps on
+``front_ready`` (release 1.0: +121.5 and +38.1 ps), and the derates take up to 41.9 ps of it.
+As for release 1.0, the chip adds that margin, since the views carry no derates. On the outputs
+the derates take at most 10.6 ps of setup at SS and 5.6 ps of hold at FF, and all output groups
+meet both. With the derates and the uncertainty, and without a driver, all input groups but
+the scan inputs on ``clk`` meet hold, the update lanes with the least slack, +5.9 ps at FF. The
+scan inputs on ``clk`` have -9.9 ps of hold slack at SS and -4.0 ps at FF (+14.2 and +11.8 ps
+without the derates), where release 1.0 kept +2.7 ps at FF.
+
+The sign-off timing drives the inputs through ``BUFx2_ASAP7_75t_L``, as the SDC does, and gave
++15.7 ps of hold slack at SS and +7.1 ps at FF on ``scan_in[1]`` with the derates and the
+uncertainty (the derivative's sign-off run, runs/lp-1.rst). The two timings differ in that
+driver. The scan controller must therefore drive the scan inputs on ``clk`` through a cell no
+faster than ``BUFx2_ASAP7_75t_L``, or give them a minimum delay of at least 10 ps, where release
+1.0 needs only the minimum delay of 0 ps.
+
 Clocks and resets
 -----------------
 
@@ -605,6 +849,13 @@ drop budget for a cell inside the tile must hold the chip's share, up to the str
 tile's own 3% together: with the tile at its limit of 3%, the chip's grid and bumps get what
 remains of the budget; the tile's measured 1.34% leaves more, but only the 3% is committed.
 The straps must be fed along their length, as the analysis assumes, not from one end.
+
+On the low-power derivative's layout (flow variant ``eco_lp``), the derivative's sign-off run
+(runs/lp-1.rst) gave a static drop of 0.93% on VDD (6.48 mV at the SRAM of bank 2) and 0.97% on
+VSS (6.78 mV at the SRAM of bank 1), against 1.28% and 1.34% on release 1.0. The tile drew the
+derivative's workload power of 76.78 mW (release 1.0: 98.70 mW), which counts the same 5 mW for
+each SRAM. The chip's grid budget keeps the same assumption as for release 1.0, because the tile
+still commits 3% on each rail.
 
 Hand-off views
 --------------

@@ -218,3 +218,23 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,633
      - rebuild-3.rst
+   * - lp-tree-a to lp-tree-d (derivative)
+     - 0fa3785
+     - clock tree, SRAM gate balance trials
+     - +18.6 (b and d, estimated)
+     - 0
+     - +10.0 (b and d, estimated)
+     - not routed
+     - not routed
+     - not recorded
+     - lp-1.rst
+   * - lp-1 (release 1.2)
+     - 0fa3785
+     - GDS, signed off
+     - +3.1 (sign-off +3.1)
+     - 0
+     - +6.2 (sign-off +6.2)
+     - 0
+     - 0
+     - 8,603
+     - lp-1.rst

@@ -31,3 +31,19 @@ sutton_rlx_1100,setup_slack_ns,0.032579
 sutton_rlx_1100,synth_cells,59922
 sutton_rlx_1100,timed_endpoints,53833
 sutton_rlx_1100,wire_length_um,415520
+sutton_rlx_lp,bench_ingress_to_write_cycles,8
+sutton_rlx_lp,bench_peak_updates_per_cycle,8
+sutton_rlx_lp,bench_sustained_updates_per_cycle,4.978
+sutton_rlx_lp,cell_area_um2,8602.71
+sutton_rlx_lp,core_area_um2,24488.8
+sutton_rlx_lp,die_area_um2,25859.6
+sutton_rlx_lp,excepted_endpoints,21032
+sutton_rlx_lp,exceptions,9
+sutton_rlx_lp,hold_slack_ns,0.006218
+sutton_rlx_lp,max_delays_ns,1
+sutton_rlx_lp,period_ns,1
+sutton_rlx_lp,power_mw,76.7752
+sutton_rlx_lp,setup_slack_ns,0.003143
+sutton_rlx_lp,synth_cells,60023
+sutton_rlx_lp,timed_endpoints,53881
+sutton_rlx_lp,wire_length_um,416054

@@ -8,8 +8,9 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 ![Routed layout of release 1.0: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-3.png)
 
-**Status: release 1.0 (1.0 GHz) and release 1.1, the 1.1 GHz grade `sutton_rlx_1100`, both
-signed off by the `signoff` command; one own target open in each.** Release 1.0 is the layout of flow variant
+**Status: release 1.0 (1.0 GHz), release 1.1 (the 1.1 GHz grade `sutton_rlx_1100`) and
+release 1.2 (the low-power derivative `sutton_rlx_lp`, 76.78 mW on the workload against 98.70
+mW), each signed off by the `signoff` command; one own target open in each.** Release 1.0 is the layout of flow variant
 `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
 three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
 figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
@@ -20,8 +21,10 @@ of the die's 289 windows, as the command samples them. Of the project's own chec
 except the RC fit, which misses its spread target (below, and in `signoff/pending`).
 
 The 1.1 GHz grade runs the same RTL, synthesized netlist, floorplan, SRAMs, clock gating and
-scan at a 909 ps core clock, built by `make GRADE=1100` into flow variants of its own; its
-section below gives its verdict, figures and open items.
+scan at a 909 ps core clock, built by `make GRADE=1100` into flow variants of its own. The
+low-power derivative gates each SRAM's read and write clocks per access, from RTL and a flow
+variant of its own (`make GRADE=lp`). Their sections below give their verdicts, figures and
+open items.
 
 The RTL is frozen with a three-entry pending buffer (design review row B1). Its synthesis gives
 59,930 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst, and the
@@ -153,6 +156,62 @@ final database and netlist byte for byte, `SIGNOFF PASS` with the record compare
 figures above; `make GRADE=1100 views` took 9.2 minutes and gave the same views. A clean clone
 of ac35ad4 passed `.ci/run` (rc 0) in 651 s, with CI=true and an empty HOME.
 
+## Low-power derivative (sutton_rlx_lp)
+
+The derivative is release 1.0 at 1.0 GHz with each SRAM's read and write clocks gated per access
+(specification, Low-power derivative; design review rows L1 to L4). Release 1.0 spends 35.28 mW
+of its 98.70 mW on the workload in the SRAM clock pins, which toggle on every cycle that the
+bank's root gate is open, while a bank reads on 53.5% of the cycles and writes on 11.2%
+(runs/lp-measure.rst, `make power-split`). Each SRAM wrapper now has a read gate, open on every
+valid update into the bank or drain read, and a write gate, open on every write, both with
+their test enable on `scan_en`. The RTL is in `rtl_lp/`, the released files with a patch, and
+the flow variant in `flow/lp/`: the SRAM gates are fixed beside their macros' clock pins, held
+off the tree and hung on their bank's subtree 10 ps before the median register arrival. Nothing
+of releases 1.0 and 1.1 changes. No register group is gated: the measured candidates gain 0.24
+to 1.81 mW each (runs/lp-measure.rst), and they are open below.
+
+**Verdict: `SIGNOFF PASS sutton_rlx_lp: 29 passed`** in the derivative's whole sign-off run 1
+(runs/lp-1.rst, figures recorded), on the layout of flow variant `eco_lp` built from the RTL and
+flow of commit 0fa3785. Of the own
+checks, all pass except the RC fit's spread, as on both releases. The figures below are from that
+run and from `make GRADE=lp checks` on the same layout.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Power on the workload at TT, 5 mW per SRAM added | at most 85.0 mW | 76.78 mW (release 1.0: 98.70 mW) | sign-off, runs/lp-1.rst |
+| SRAM clock pins on the workload | reported beside release 1.0 | `rclk` 11.56 mW, `wclk` 2.41 mW (release 1.0: 17.64 mW each) | `make tree-power` with the sign-off SPEF, runs/lp-1.rst |
+| Setup at SS, 5% OCV, 30 ps uncertainty | no violation | +3.1 ps (grant loop), +149.0 ps at TT, +220.0 ps at FF | sign-off |
+| Hold | no violation | +6.2 ps at FF, +15.7 ps at SS | sign-off |
+| SRAM gate enables at SS | before the gate's setup | +228.9 ps worst (write gate of bank 4) | runs/lp-1.rst |
+| Slew and capacitance | within Liberty's limits | 0 pins over | sign-off |
+| Skew, insertion delay over every `clk` sink | 80 ps, 350 ps | 42.8 ps, 302.6 ps; 16 of 16 SRAM clock pins behind a gate of their own | `make GRADE=lp check-clock` |
+| SLVT share of cells | at most 25% | 1.02% of 60,530 cells | `make GRADE=lp check-cells` |
+| Static IR drop per rail | at most 3% | VDD 0.93%, VSS 0.97% | sign-off |
+| Idle standard-cell power | at most 15% of full load | 2.98% (0.849 of 28.484 mW) | `make GRADE=lp idle-power` |
+| Scan shift through every chain | 16 chains | pass, longest 672 flops | `make GRADE=lp scan-shift` |
+| Four-state reset | no X after reset | pass (RTL and netlist) | `make GRADE=lp xcheck xcheck-netlist` |
+| Same function as release 1.0 | qualified port traces equal | 12 runs, 378,110 cycles, 5,159,974 values equal | `make trace-compare` |
+| Bench, mutants, coverage | as release 1.0 | 4.978 and 8.0 updates a cycle, 8 cycles; mutants 28 of 30 and 20 of 20; 99.79% lines, 99.06% branches | sign-off |
+| Margin table of this flow | within its margin | 35.7 ps against 40 ps (table 120 and 40 ps) | `make GRADE=lp margin-table` |
+| RC fit | mean within 5%, 90% of nets within 15% | mean +3.19%, 71.9% of 5,384 nets (spread missed, as on both releases) | `make GRADE=lp rc-fit` |
+| Leakage of the standard cells, SS and TT | reported beside release 1.0 | 527.9 and 59.18 uW (release 1.0: 528.4 and 59.04 uW) | `scripts/leakage.tcl`, runs/lp-1.rst |
+
+The trees, the routed run and its ECO, and the table against release 1.0 are in runs/lp-1.rst;
+its picture is runs/route-lp.png.
+
+Open in the derivative: the RC fit's spread, as on both releases; the register-group gates that
+the measurement favours and this release leaves out; the items of release 1.0 below that the
+derivative shares.
+
+## Release 1.2
+
+Release 1.2 is the derivative's layout above: flow variant `eco_lp`, built by `make GRADE=lp
+signoff` from the RTL, constraints and flow of commit 0fa3785, which later commits leave
+unchanged. Its verdict is that of the derivative's sign-off run 1. The release run of the
+command and the rebuild from a clean clone of the release commit are recorded in
+runs/release-1.2.rst. Releases 1.0 and 1.1 keep building as released, since the derivative
+only adds files of its own and options to the Makefile (design review row L4).
+
 ## Using it
 
 | Command | What it does |
@@ -167,8 +226,12 @@ of ac35ad4 passed `.ci/run` (rc 0) in 651 s, with CI=true and an empty HOME.
 | `make model` | The two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make GRADE=1100 ...` | The same targets for the 1.1 GHz grade: `signoff`, `views` (into `build/views_1100/`), `checks` and the stages run the grade's flow variants `base_1100` and `eco_1100` from the release's synthesis, with `constraints/*_1100.sdc`, `flow/config_1100.mk` and `signoff/sutton_rlx_1100.toml` |
 | `make grade-sdc` | Checks that the grade's SDC of each mode equals what `constraints/grade.py` writes from the release's (part of `make ci`) |
+| `make GRADE=lp ...` | The same targets for the low-power derivative: its own synthesis of `design_lp.json`'s RTL and the flow variants `base_lp` and `eco_lp` (`flow/lp/`), with `constraints/*_lp.sdc` and `signoff/sutton_rlx_lp.toml`; `views` into `build/views_lp/`; `checks` adds `lp-sources` and `trace-compare` |
+| `make lp-sources`, `make lp-rtl` | Checks that the derivative's copies of released RTL files equal the released files with `rtl_lp/*.patch` applied, and its SDC of each mode the release's (part of `make ci`); `lp-rtl` writes the copies again |
+| `make trace-compare` | Runs the bench's twelve runs on the derivative and on release 1.0 and compares the port traces where the data is qualified (part of `make ci`) |
+| `make power-split`, `make tree-power` | Release 1.0's sign-off power by SRAM pin and unit, with each bank's accesses; the workload's power on a post-tree database (`TREE_DB`) |
 
-`make signoff` and `make GRADE=1100 signoff` exit with status 2, from the RC fit, whose spread target is open. The release
+`make signoff`, `make GRADE=1100 signoff` and `make GRADE=lp signoff` exit with status 2, from the RC fit, whose spread target is open. The release
 run from a clean clone of db5c237 is recorded in runs/rebuild-2.rst. An earlier clean-clone rebuild, of
 route-2 at commit 3be0dda, is runs/rebuild-1.rst.
 
@@ -184,11 +247,12 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `sutton_rlx` |
+| `rtl_lp/` | The low-power derivative's SRAM wrapper, and its copies of the bank and top written from the released files and a patch |
 | `tb/` | Top-level testbench, SRAM model |
 | `model/` | Transaction-level reference model, Murphi models |
-| `constraints/` | `func.sdc` and `shift.sdc`; the grade's `func_1100.sdc` and `shift_1100.sdc`, written from them by `grade.py` |
-| `flow/` | ORFS configuration, technology set-up and Tcl hooks |
-| `scripts/` | The project's own checks and reports (leakage, path causes) |
+| `constraints/` | `func.sdc` and `shift.sdc`; the grade's `func_1100.sdc` and `shift_1100.sdc`, written from them by `grade.py`; the derivative's `func_lp.sdc` and `shift_lp.sdc` |
+| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/` |
+| `scripts/` | The project's own checks and reports (leakage, path causes, power split, tree power, trace comparison) |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records |
@@ -227,3 +291,23 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   as margin (`make views`, `build/views/sutton_rlx_port_derates_*.txt`, doc/integration.rst).
   This also accounts for the 17.5 ps between the views' setup room on `front_ready` and the
   project's own timing of that path.
+- The derivative only: the register groups that the measurement favours are not gated. One gate
+  a merge lane would save about 1.8 mW net of its own power, one an entry of the pending buffer
+  0.5 to 1.4 mW, and one a 64-flag group of the bitmap 0.24 mW (runs/lp-measure.rst, estimates
+  from release 1.0's sign-off power). Each needs its own leaf gate placed with its group and
+  tapped early, a change to the merge, bank and bitmap RTL, and a new flow run.
+- The derivative's setup at SS is met by 3.1 ps in sign-off, on the grant loop between lane
+  gates 1 and 2, against 10.5 ps on release 1.0.
+- The sign-off's power leaves the SRAM's 0.013 pJ tables on its address, data, mask and read
+  data pins uncharged. At release 1.0's toggle rates they would add about 3.5 mW to either
+  release's figure (runs/lp-measure.rst). The derivative's 76.78 mW would stay under 85 mW.
+- The trace comparison runs in Verilator, which has two states. Unknowns are found by building
+  each design with the SRAM model's undefined data as 0 and as 1, so an unknown from a register
+  without reset is not seen. The SRAM model reads `wclk` at the read edge to find a collision,
+  which assumes one clock net, so with the derivative's two gated clocks that is a question of
+  event order in a zero-delay simulation.
+- The derivative's views give the scan inputs on `clk` 1.2 ps of hold room at SS and 4.9 ps at
+  FF without an input driver (release 1.0: 15.0 and 11.8 ps), and -9.9 and -4.0 ps with the
+  derates added. Sign-off drives them through the SDC's `BUFx2_ASAP7_75t_L` and passes (+15.7 ps
+  at SS). The scan controller must drive them through a cell no faster than that, or give them
+  10 ps of minimum delay (doc/integration.rst, The low-power derivative).
