@@ -437,6 +437,16 @@ signed off by ``signoff/sutton_rlx_lp.toml`` with its own design description
 - Register groups. The merge stage's lane registers, the pending-buffer entries and the bitmap's
   flag groups each gain more than a leaf gate's own power on the workload (0.24 to 1.81 mW net
   a group, ``runs/lp-measure.rst``). They are not gated in this release.
+- Power. On the workload at TT the derivative takes 76.78 mW against release 1.0's 98.70 mW,
+  both with 5 mW added for each SRAM. The SRAMs' own Liberty power falls from 36.46 to 15.09 mW,
+  with ``rclk`` at 11.56 mW and ``wclk`` at 2.41 mW against 17.64 mW each, and the standard cells
+  take 21.68 mW against 22.24 mW (``runs/lp-1.rst``). Idle standard-cell power is 2.98% of full
+  load.
+- Verification. The locked bench passes with release 1.0's figures (4.978 and 8 updates a cycle,
+  8 cycles). ``make trace-compare`` runs each of its twelve runs on both designs and compares the
+  port traces wherever the data is qualified: ``front_*`` data with ``front_valid``,
+  ``reg_rdata`` with ``reg_ack``, every valid and ready in every cycle, and release 1.0's unknown
+  bits as matching anything. The two mutants that survive are release 1.0's two.
 
 Power
 -----

@@ -33,22 +33,36 @@ root, at the core's top edge.
      - SRAM pins against the median flop
      - Skew, insertion delay
      - Hold buffers
+     - Power at the tree
    * - a: LVT gates on the nearest leaf's parent, balanced within 50 um after the repair
      - up to 48 ps late
      - 93.3 ps, 348.6 ps (flow's report)
      - 1,555
+     - not measured (see below)
    * - b: LVT gates, balanced within 100 um before the repair
      - within 17 ps
      - 64.3 ps, 336.2 ps
      - 1,296
+     - 76.611 mW
    * - c: SLVT gates, greedy balance within 120 um
      - up to 57 ps late
      - 87.2 ps, 359.2 ps (fails)
      - 1,608
+     - 76.650 mW
    * - d: SLVT gates, four measured trials a bank, target 10 ps before the median
      - -3 to +15 ps from the target
      - 58.4 ps, 330.3 ps
      - 1,258
+     - 76.615 mW
+
+Power at the tree is ``make GRADE=lp tree-power`` on each post-tree database. The trials differ
+by 0.04 mW, since they move only the taps of 16 gates, so the tree was chosen on its clock
+figures and hold buffers. On trial a's database the workload failed in the script's zero-delay
+gate-level run (``INIT left SRAM 0 word 0 unwritten``), so no power was read. That run's cell
+models have no delays, and a gated macro clock that settles in a later simulation step than the
+registers feeding the macro can race them. The cause was not traced further. Trial a was
+dropped for its clock figures, and the kept tree passes the same run, as the sign-off's
+gate-level runs pass on the routed layout.
 
 Late SRAM clocks cost hold buffers on the macro's 144 inputs, so trial d aims 10 ps early. Its
 greedy predecessor (c) predicted each net's arrival from the gate's delay on its first net, and

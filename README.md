@@ -207,9 +207,10 @@ derivative shares.
 
 Release 1.2 is the derivative's layout above: flow variant `eco_lp`, built by `make GRADE=lp
 signoff` from the RTL, constraints and flow of commit 0fa3785, which later commits leave
-unchanged. Its verdict is that of the derivative's sign-off run 1. The release run of the
-command and the rebuild from a clean clone of the release commit are recorded in
-runs/release-1.2.rst. Releases 1.0 and 1.1 keep building as released, since the derivative
+unchanged. Its verdict is that of the derivative's sign-off run 1. `signoff run
+signoff/sutton_rlx_lp.toml --release` on it printed `SIGNOFF PASS sutton_rlx_lp: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`, with the record compared (runs/release-1.2.rst).
+The release commit is 038a5f1, and its rebuild from a clean clone is recorded in the same file. Releases 1.0 and 1.1 keep building as released, since the derivative
 only adds files of its own and options to the Makefile (design review row L4).
 
 ## Using it
@@ -311,3 +312,8 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   derates added. Sign-off drives them through the SDC's `BUFx2_ASAP7_75t_L` and passes (+15.7 ps
   at SS). The scan controller must drive them through a cell no faster than that, or give them
   10 ps of minimum delay (doc/integration.rst, The low-power derivative).
+- The workload's power at the tree (`make tree-power`) runs the bench on the netlist without
+  cell delays. On the first of the derivative's trial trees it failed (an INIT write missed in
+  bank 0), which suggests a race between a gated macro clock and the registers feeding the
+  macro in a zero-delay run. The cause was not traced. The kept tree and the sign-off's own
+  gate-level runs pass (runs/lp-1.rst).
