@@ -61,3 +61,57 @@ The derivative adds files of its own (``rtl_lp/``, ``flow/lp/``, ``constraints/*
 - ``make -n -B`` prints the same commands with db5c237's Makefile and with this one for every
   stage of release 1.0 (``synth`` to ``final`` and ``eco-layout``), and with ac35ad4's Makefile
   and this one for every stage of the grade (``GRADE=1100``).
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of the release commit 038a5f1, into an empty folder with an empty ``build/``, ran
+on this machine before any other work in it::
+
+    make GRADE=lp signoff     6,089 s (101.5 minutes), exit status 2
+    make GRADE=lp views         580 s (9.7 minutes), exit status 0
+
+``make GRADE=lp signoff`` ran the derivative's synthesis, its flow from floorplan to GDS
+(floorplan, placement and the tree on 4 threads, the rest on 8), the ECO, the whole sign-off run
+and the own checks. Exit status 2 comes from the RC fit, whose spread is open. The release run
+above and the clean-clone CI below ran beside it for part of the time.
+
+- The flow's databases equal those of the layout signed off in ``lp-1.rst`` stage by stage, by
+  ``sha1sum``: synthesis ``eba844fd7135``, floorplan ``7489d9ba88b3``, placement
+  ``ce9be697b73a``, the tree ``4084c35be0de``, global route ``2e2f9ec57485``, detailed route
+  ``8b212acc3a0b``, final ``8ad5a5ebfc3c``.
+- The final database and netlist of ``eco_lp`` are equal byte for byte (``6_final.odb``
+  ``efa961041bd1``, ``6_final.v`` ``c2e3eb6493d9``). The SPEF differs only in its date line.
+  The synthesized netlist differs only in the folder that its source attributes name.
+- The views of ``make GRADE=lp views`` (Liberty at SS and FF, LEF, netlist, SDC of each mode,
+  scan chains, port figures, margin table and the set-up's cell lists) are equal byte for byte.
+  The GDS differs only in the dates of its structure headers, the SPEF in its date line, and
+  the port derate files, the RC fit's log and ``tech.mk`` in the folder paths that they name.
+
+The sign-off run compared the record with ``signoff.csv``::
+
+    PASS  faults       8 of 8 items passed, 544 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sutton_rlx_lp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+``lock`` was not applicable only because the clean clone has no locked folder beside it. The
+project's own checkout passes ``signoff lock``. The own checks printed the README's figures::
+
+    XCHECK PASS
+    XCHECK PASS
+    CELL_REPORT PASS SLVT 1.02% of 60530 cells (limit 25%), utilization 44.84%, 52 units
+    CLOCK_REPORT PASS skew 42.8 ps (limit 80), insertion delay 302.6 ps max, 259.7 min, 283.2 mean (limit 350), 10094 sinks, 16 SRAM pins gated alone
+    SCAN_SHIFT PASS 16 chains shift, longest 672 flops
+    IDLE_POWER PASS idle 0.849 mW, full load 28.484 mW of standard-cell power, 2.98% (limit 15%)
+    RC_FIT FAIL flow/layer_rc.tcl: capacitance error mean +3.19% (limit 5%), 71.9% of 5384 nets within 15% (need 90%)
+    MARGIN_TABLE PASS post-CTS slack of the worst 1000 endpoints at most 35.7 ps above signed-off slack (margin 40 ps), mean 11.4
+    LP_SOURCES PASS 2 patched RTL files, 2 SDC files
+    TRACE_COMPARE PASS 12 runs, 378110 cycles, 5159974 values compared
+
+Continuous integration
+----------------------
+
+A clean clone of 038a5f1 passed ``.ci/run`` (exit status 0, 945 s) with CI=true and an empty
+HOME. It ran ``make ci``: the grade's SDC check, ``lp-sources``, ``trace-compare``, the bench
+with mutants and coverage, the flow through placement, ``signoff --early`` and the floorplan
+check.

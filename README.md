@@ -210,7 +210,11 @@ signoff` from the RTL, constraints and flow of commit 0fa3785, which later commi
 unchanged. Its verdict is that of the derivative's sign-off run 1. `signoff run
 signoff/sutton_rlx_lp.toml --release` on it printed `SIGNOFF PASS sutton_rlx_lp: 30 passed; not
 applicable: frozen, antenna, rebuilt, levels`, with the record compared (runs/release-1.2.rst).
-The release commit is 038a5f1, and its rebuild from a clean clone is recorded in the same file. Releases 1.0 and 1.1 keep building as released, since the derivative
+A clean clone of the release commit 038a5f1 rebuilt it (runs/release-1.2.rst): `make GRADE=lp
+signoff` took 101.5 minutes (exit status 2 from the RC fit) and gave the same final database and
+netlist byte for byte, `SIGNOFF PASS` with the record compared, and the own-check figures above;
+`make GRADE=lp views` took 9.7 minutes and gave the same views. A clean clone of 038a5f1 passed
+`.ci/run` (rc 0) in 945 s, with CI=true and an empty HOME. Releases 1.0 and 1.1 keep building as released, since the derivative
 only adds files of its own and options to the Makefile (design review row L4).
 
 ## Using it
