@@ -221,7 +221,7 @@ only adds files of its own and options to the Makefile (design review row L4).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the grade's SDC check, `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | The test command: the grade's SDC check, the derivative's source check and trace comparison, `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
 | `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
