@@ -50,8 +50,21 @@ VIEWS := $(PROJECT)/build/views_lp
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full_lp
 CHECKS_OUT := build/checks_lp
 DESIGN_JSON := design_lp.json
+else ifeq ($(GRADE),b0)
+SIGNOFF_CONFIG := signoff/sutton_rlx_b0.toml
+FLOW_CONFIG := flow/b0/config.mk
+BASE_VARIANT := base
+ECO_VARIANT := eco_b0
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+MARGIN_TABLE_FILE := flow/setup_margins.mk
+PERIOD_NS := 1.0
+VIEWS := $(PROJECT)/build/views_b0
+SIGNOFF_OUT := $(PROJECT)/build/signoff/full_b0
+CHECKS_OUT := build/checks_b0
+DESIGN_JSON := design_b0.json
 else
-$(error GRADE is empty for release 1.0, 1100 for the 1.1 GHz grade or lp for the low-power derivative, not '$(GRADE)')
+$(error GRADE is empty for release 1.0, 1100 for the 1.1 GHz grade, lp for the low-power derivative or b0 for stepping B0, not '$(GRADE)')
 endif
 
 RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/$(BASE_VARIANT)
@@ -62,7 +75,7 @@ PLACED := $(RESULTS)/3_place.odb
 # Don't-use lists come from the generated set-up. The platform overwrites DONT_USE_CELLS,
 # so it goes on ORFS's command line.
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG)$(if $(GRADE), FLOW_VARIANT=$(BASE_VARIANT)) \
+	DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG)$(if $(filter-out b0,$(GRADE)), FLOW_VARIANT=$(BASE_VARIANT)) \
 	WORK_HOME=$(FLOW_WORK) \
 	PROJECT_DIR=$(PROJECT) \
 	TECH_DIR=$(TECH_DIR) \
@@ -123,6 +136,17 @@ route: cts
 
 final: route
 	$(ORFS_LP) finish
+else ifeq ($(GRADE),b0)
+# B0's layout is release 1.0's final database with the ECO of flow/b0/ applied, so the stages
+# up to routing are release 1.0's. B0's own synthesis, in flow variant base_b0, is the netlist
+# that the patch copies from and that equivalence compares with.
+B0_SYNTH := $(FLOW_WORK)/results/asap7/sutton_rlx/base_b0
+
+synth: tech
+	$(ORFS) FLOW_VARIANT=base_b0 DONT_USE_CELLS="$(call dont_use,TECH_SYNTH_DONT_USE)" synth
+
+final:
+	$(MAKE) --no-print-directory GRADE= eco
 else
 # A grade starts from the release's synthesis: the release's netlist with the grade's SDC
 # becomes the grade's 1_synth.odb. ORFS's own stage targets would synthesize again at the
@@ -178,10 +202,55 @@ endif
 # Setup and hold are repaired on the routed database against its extracted parasitics, and the
 # final report and GDS are written again in the flow variant 'eco', which holds the signed-off
 # layout.
+ifeq ($(GRADE),b0)
+eco: synth final
+	$(MAKE) --no-print-directory eco-layout
+else
 eco: final
 	$(MAKE) --no-print-directory eco-layout
+endif
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
+
+ifeq ($(GRADE),b0)
+# FUNCTIONAL ECO OF STEPPING B0
+# eco_cones.py compares B0's synthesis with release 1.0's, stops unless the changes are the two
+# event counters and the read data bits of ID (0 and 1) and STATUS bit 9, and writes the patch
+# for release 1.0's final database. eco_patch.tcl applies it with spare cells, repair, routing
+# and extraction in flow variant eco_b0.
+B0_PATCH := $(PROJECT)/build/b0_patch
+START_RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/eco
+B0_CHANGES := 'u_regs/misrouted_count*' 'u_regs/dropped_count*' \
+	'u_regs/read_data[0]/D' 'u_regs/read_data[1]/D' 'u_regs/read_data[9]/D'
+
+.PHONY: b0-patch
+
+b0-patch: $(B0_PATCH)/patch.tcl
+
+$(B0_PATCH)/patch.tcl: $(B0_SYNTH)/1_synth.odb $(RELEASE_RESULTS)/1_synth.odb $(START_RESULTS)/6_final.odb \
+		flow/b0/eco_cones.py flow/b0/netlist.py flow/b0/netlist_dump.tcl
+	mkdir -p $(B0_PATCH)
+	for entry in released:$(RELEASE_RESULTS)/1_synth.odb stepping:$(B0_SYNTH)/1_synth.odb \
+			layout:$(START_RESULTS)/6_final.odb; do \
+		DB=$${entry#*:} OUT=$(B0_PATCH)/$${entry%%:*}.txt \
+			openroad -no_init -exit flow/b0/netlist_dump.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/b0/eco_cones.py --out $(B0_PATCH) --expect $(B0_CHANGES) \
+		--liberty $(call orfs_value,SLOW_LIB_FILES) \
+		--released $(B0_PATCH)/released.txt --stepping $(B0_PATCH)/stepping.txt --layout $(B0_PATCH)/layout.txt
+
+$(ECO_RESULTS)/6_final.gds: $(B0_PATCH)/patch.tcl $(START_RESULTS)/6_final.spef flow/b0/eco_patch.tcl \
+		flow/b0/spares.tcl $(FUNC_SDC)
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		SUTTON_START_RESULTS=$(START_RESULTS) SUTTON_PATCH=$(B0_PATCH)/patch.tcl \
+		SUTTON_SPARES_TCL=$(PROJECT)/flow/b0/spares.tcl RUN_SCRIPT=$(PROJECT)/flow/b0/eco_patch.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		do-6_report do-gds
+else
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_repair.tcl \
 		$(FUNC_SDC)
@@ -192,6 +261,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/
 		RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" do-6_report do-gds
+endif
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, from the functional SDC without
@@ -273,17 +343,52 @@ lp-rtl: $(LP_PATCHES:.patch=.sv)
 rtl_lp/%.sv: rtl/%.sv rtl_lp/%.patch
 	patch --quiet --output=$@ rtl/$*.sv rtl_lp/$*.patch
 
-lp-sources:
-	@for patch in $(LP_PATCHES); do \
+# $(call patched_sources,FOLDER,LABEL) fails when a copy in FOLDER differs from its patched source.
+patched_sources = for patch in $(wildcard $(1)/*.patch); do \
 		name=$$(basename $$patch .patch); \
-		patch --quiet --output=- rtl/$$name.sv $$patch | cmp -s - rtl_lp/$$name.sv \
-			|| { echo "LP_SOURCES FAIL rtl_lp/$$name.sv is out of date with its patch"; exit 1; }; \
+		patch --quiet --output=- rtl/$$name.sv $$patch | cmp -s - $(1)/$$name.sv \
+			|| { echo "$(2) FAIL $(1)/$$name.sv is out of date with its patch"; exit 1; }; \
 	done
+
+lp-sources:
+	@$(call patched_sources,rtl_lp,LP_SOURCES)
 	@for mode in func shift; do \
 		tail -n +2 constraints/$${mode}_lp.sdc | cmp -s - constraints/$$mode.sdc \
 			|| { echo "LP_SOURCES FAIL constraints/$${mode}_lp.sdc differs from the release's"; exit 1; }; \
 	done
 	@echo "LP_SOURCES PASS $(words $(LP_PATCHES)) patched RTL files, 2 SDC files"
+
+# STEPPING B0 SOURCES, UNIT BENCH AND SPARES
+# B0's register block is the released file with a patch applied, and b0-sources fails when the
+# committed copy differs from it. Saturation takes 2^29 cycles from the ports, so a unit bench
+# of the register block presets the counters; its mutants of the saturation logic must each be
+# caught.
+B0_PATCHES := $(wildcard rtl_b0/*.patch)
+
+.PHONY: b0-rtl b0-sources regs-unit regs-unit-mutants spare-inventory b0-picture
+
+b0-rtl: $(B0_PATCHES:.patch=.sv)
+
+rtl_b0/%.sv: rtl/%.sv rtl_b0/%.patch
+	patch --quiet --output=$@ rtl/$*.sv rtl_b0/$*.patch
+
+b0-sources:
+	@$(call patched_sources,rtl_b0,B0_SOURCES)
+	@echo "B0_SOURCES PASS $(words $(B0_PATCHES)) patched RTL files"
+
+regs-unit:
+	scripts/regs_unit
+
+regs-unit-mutants:
+	scripts/regs_unit --mutants
+
+spare-inventory:
+	scripts/spare_inventory $(CHECK_DB) $(CHECKS_OUT)/spare_inventory
+
+# The layout picture with the spare cells in black and the ECO's cells in red
+b0-picture:
+	openroad -python -exit scripts/layout_picture.py $(CHECK_DB) $(CHECKS_OUT)/route-b0.png 800 \
+		--spares --mark $(ECO_RESULTS)/eco_b0_cells.txt
 
 # Every bench run on the derivative and on release 1.0, with their port traces compared wherever
 # the data is qualified.
@@ -292,7 +397,7 @@ lp-sources:
 trace-compare:
 	scripts/trace_compare
 
-ci: grade-sdc lp-sources trace-compare bench place early check-floorplan
+ci: grade-sdc lp-sources trace-compare b0-sources regs-unit regs-unit-mutants bench place early check-floorplan
 
 # POWER SPLIT
 # Release 1.0's sign-off power by SRAM pin, unit and register group, with each bank's accesses
@@ -331,8 +436,10 @@ TYPICAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 xcheck:
 	DESIGN_JSON=$(DESIGN_JSON) scripts/xcheck.sh
 
+SYNTH_NETLIST ?= $(if $(filter b0,$(GRADE)),$(B0_SYNTH),$(RESULTS))/1_2_yosys.v
+
 xcheck-netlist:
-	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v
+	scripts/xcheck.sh $(SYNTH_NETLIST)
 
 check-cells: tech
 	SLVT_CAP_PERCENT=$(call dont_use,TECH_SLVT_CAP_PERCENT) \
@@ -380,4 +487,5 @@ margin-table:
 		$(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
 
 checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table \
-	$(if $(filter lp,$(GRADE)),lp-sources trace-compare)
+	$(if $(filter lp,$(GRADE)),lp-sources trace-compare) \
+	$(if $(filter b0,$(GRADE)),b0-sources regs-unit regs-unit-mutants spare-inventory)

@@ -6,6 +6,7 @@ package sutton_ref_pkg;
   localparam int ROWS = 256;
   localparam logic [31:0] UNREACHED = 32'hFFFF_FFFF;
   localparam logic [31:0] ID_VALUE = 32'h524C_5801;
+  localparam logic [31:0] ID_VALUE_B0 = 32'h524C_5802;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
@@ -29,6 +30,7 @@ package sutton_ref_pkg;
   localparam int STATUS_END_WITHOUT_START = 6;
   localparam int STATUS_INIT_IGNORED = 7;
   localparam int STATUS_INIT_NEEDED = 8;
+  localparam int STATUS_SATURATED = 9;
 
   typedef struct packed {
     logic [31:0] vertex;
@@ -49,6 +51,8 @@ package sutton_ref_pkg;
     logic [31:0] changed_count;
     logic [31:0] misrouted_count;
     logic [31:0] dropped_count;
+    logic [31:0] id_value;
+    bit saturating;              // stepping B0: the event counters hold at all ones
     bit flag_misrouted;
     bit flag_dropped;
     bit flag_end_without_start;
@@ -60,12 +64,19 @@ package sutton_ref_pkg;
     int unknown_touches;         // updates applied to a distance not set by INIT
 
     function new();
+      id_value = ID_VALUE;
+      saturating = 0;
       foreach (distance[i]) begin
         distance[i] = UNREACHED;
         known[i] = 0;
         active[i] = 0;
       end
       core_reset();
+    endfunction
+
+    function void select_b0();
+      id_value = ID_VALUE_B0;
+      saturating = 1;
     endfunction
 
     // RESET AND INIT
@@ -123,12 +134,14 @@ package sutton_ref_pkg;
     function void update(logic [31:0] vertex, logic [31:0] value);
       int local_index;
       if (!round_open) begin
-        dropped_count++;
+        if (!(saturating && dropped_count == '1))
+          dropped_count++;
         flag_dropped = 1;
         return;
       end
       if (!owns(vertex)) begin
-        misrouted_count++;
+        if (!(saturating && misrouted_count == '1))
+          misrouted_count++;
         flag_misrouted = 1;
         return;
       end
@@ -178,6 +191,7 @@ package sutton_ref_pkg;
       value[STATUS_END_WITHOUT_START] = flag_end_without_start;
       value[STATUS_INIT_IGNORED] = flag_init_ignored;
       value[STATUS_INIT_NEEDED] = init_needed;
+      value[STATUS_SATURATED] = saturating && (misrouted_count == '1 || dropped_count == '1);
       return value;
     endfunction
 
@@ -192,7 +206,7 @@ package sutton_ref_pkg;
     // Read as seen with the tile quiet in the given phase.
     function logic [31:0] read_register(logic [15:0] address, int phase);
       case (address)
-        ADDR_ID: return ID_VALUE;
+        ADDR_ID: return id_value;
         ADDR_STATUS: return status(phase);
         ADDR_VERTEX_BASE: return {vertex_base[31:11], 11'd0};
         ADDR_VERTEX_COUNT: return {20'd0, vertex_count};

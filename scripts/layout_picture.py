@@ -1,9 +1,12 @@
 """Draw a placed or routed database as a PNG, cells coloured by unit.
 
-Usage: openroad -python -exit scripts/layout_picture.py DB.odb OUT.png [WIDTH]
+Usage: openroad -python -exit scripts/layout_picture.py DB.odb OUT.png [WIDTH] [--spares] [--mark FILE]
+  --spares   marks the spare cells (spare_*) in black
+  --mark     marks the instances listed in FILE, one name a line, in red
+Other cells are drawn paler when anything is marked.
 """
+import argparse
 import struct
-import sys
 import zlib
 
 import odb
@@ -23,6 +26,10 @@ UNITS = [
 OTHER = (170, 170, 170)
 MACRO = (120, 200, 230)
 BACKGROUND = (255, 255, 255)
+SPARE_MARK = (0, 0, 0)
+LIST_MARK = (230, 0, 0)
+MARK_PIXELS = 3
+PALE = 0.6
 
 
 def unit_colour(name):
@@ -44,8 +51,28 @@ def write_png(path, width, height, pixels):
         out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-db_path, png_path = sys.argv[1], sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 600
+def pale(colour):
+    return tuple(int(value + (255 - value) * PALE) for value in colour)
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+parser = argparse.ArgumentParser(prog="layout_picture.py")
+parser.add_argument("database")
+parser.add_argument("picture")
+parser.add_argument("width", nargs="?", type=int, default=600)
+parser.add_argument("--spares", action="store_true")
+parser.add_argument("--mark", metavar="FILE")
+args = parser.parse_args()
+db_path, png_path, width = args.database, args.picture, args.width
+
+listed = set()
+if args.mark:
+    with open(args.mark) as names:
+        listed = {plain_name(line.strip()) for line in names if line.strip() and not line.startswith("#")}
+marking = args.spares or bool(args.mark)
 
 database = odb.dbDatabase.create()
 odb.read_db(database, db_path)
@@ -69,8 +96,18 @@ def fill(box, colour, outline=False):
             pixels[offset:offset + 3] = bytes(colour)
 
 
+def mark(box, colour):
+    grow = int(MARK_PIXELS / scale / 2)
+    x = (box.xMin() + box.xMax()) // 2
+    y = (box.yMin() + box.yMax()) // 2
+    fill(odb.Rect(min(box.xMin(), x - grow), min(box.yMin(), y - grow),
+                  max(box.xMax(), x + grow), max(box.yMax(), y + grow)), colour)
+
+
 core = block.getCoreArea()
 fill(core, (0, 0, 0), outline=True)
+marks = []
+found = set()
 for inst in block.getInsts():
     master = inst.getMaster()
     if not inst.isPlaced():
@@ -78,7 +115,17 @@ for inst in block.getInsts():
     if master.isBlock():
         fill(inst.getBBox(), MACRO)
     elif master.isCore() and not master.isFiller() and "TAPCELL" not in master.getName():
-        fill(inst.getBBox(), unit_colour(inst.getName()))
+        name = plain_name(inst.getName())
+        if args.spares and name.startswith("spare_"):
+            marks.append((inst.getBBox(), SPARE_MARK))
+        elif name in listed:
+            marks.append((inst.getBBox(), LIST_MARK))
+            found.add(name)
+        colour = unit_colour(inst.getName())
+        fill(inst.getBBox(), pale(colour) if marking else colour)
+# Marks go on top, at least a few pixels wide, so that single cells show.
+for box, colour in marks:
+    mark(box, colour)
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
@@ -89,3 +136,8 @@ for bterm in block.getBTerms():
 
 write_png(png_path, width, height, pixels)
 print(f"layout picture {png_path}: {width} x {height}")
+if marking:
+    spares = sum(1 for _, colour in marks if colour == SPARE_MARK)
+    print(f"layout picture: {spares} spare cells, {len(found)} of {len(listed)} listed cells marked")
+    for name in sorted(listed - found)[:10]:
+        print(f"layout picture: {name} is not in the database")

@@ -15,6 +15,7 @@ module sutton_rlx_tb;
   localparam int RESET_START_CYCLES = 20;   // clk cycles from rst_n rising to a held start
 
   string test_name;
+  string stepping;                          // empty for releases 1.0 to 1.2
   int unsigned seed;
   real period_ns;
   real reg_phase_ns;
@@ -943,6 +944,7 @@ module sutton_rlx_tb;
     int hot [$];
     int wide [$];
     int misses [$];
+    int entry_two [$];
     int spread_rows [3] = '{40, 42, 44};
     int shared_rows [4] = '{48, 50, 49, 52};
     longint unsigned collisions_before;
@@ -1075,6 +1077,29 @@ module sutton_rlx_tb;
         end
     finish_traffic_round("wide distances");
     probe_round(wide, "wide distance probe");
+
+    // Hits on pending entry 2
+    // Three misses on consecutive edges of one lane fill entries 0, 1 and 2. The third vertex
+    // then comes back at the next edge (entry 2 in compare) or one later (entry 2 in the write
+    // slot), once lower and once not, so that only a merge of the lower distance gives the model's
+    // frontier. Rows 64 and up are still at the INIT value here.
+    entry_two.delete();
+    start_round();
+    for (int bank = 0; bank < 8; bank++)
+      for (int variant = 0; variant < 4; variant++) begin
+        int lane;
+        lane = (bank + 3 * variant) % 8;
+        wait_lanes_idle();
+        wait_clk(12);
+        for (int k = 0; k < 3; k++) begin
+          local_index = 8 * (64 + 12 * variant + 2 * k) + bank;
+          entry_two.push_back(local_index);
+          send(lane, owned(local_index), k == 2 ? 10 : 30 + k);
+        end
+        send(lane, owned(local_index), variant % 2 == 0 ? 7 : 12, variant / 2);
+      end
+    finish_traffic_round("pending entry 2");
+    probe_round(entry_two, "pending entry 2 probe");
   endtask
 
   // START OFFERED DURING A ROUND
@@ -1254,6 +1279,26 @@ module sutton_rlx_tb;
   endtask
 
   // REGISTER PORT
+  // Reads both event counters and STATUS around a CLEAR. STATUS bit 9 must stay low, because
+  // the counters cannot come near all ones from the ports within a run.
+  task automatic check_event_counters(string where, bit cleared);
+    logic [31:0] misrouted;
+    logic [31:0] dropped;
+    logic [31:0] status;
+    reg_read(ADDR_MISROUTED_COUNT, misrouted);
+    reg_read(ADDR_DROPPED_COUNT, dropped);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_SATURATED])
+      error($sformatf("%s: STATUS %08h has bit 9 set, MISROUTED_COUNT %0d, DROPPED_COUNT %0d",
+                      where, status, misrouted, dropped));
+    if (cleared && (misrouted != 0 || dropped != 0 || status[7:4] != 0))
+      error($sformatf("%s: MISROUTED_COUNT %0d, DROPPED_COUNT %0d, STATUS %08h after CLEAR", where,
+                      misrouted, dropped, status));
+    if (!cleared && (misrouted == 0 || dropped == 0 || status[5:4] != 2'b11))
+      error($sformatf("%s: MISROUTED_COUNT %0d, DROPPED_COUNT %0d, STATUS %08h before CLEAR",
+                      where, misrouted, dropped, status));
+  endtask
+
   task automatic test_registers();
     logic [15:0] unmapped [$] = '{16'h0001, 16'h0002, 16'h0003, 16'h000D, 16'h0015, 16'h0024,
                                   16'h0028, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'h8008,
@@ -1264,6 +1309,11 @@ module sutton_rlx_tb;
     longint unsigned writes_before;
     reset_all();
     check_registers("reset values");
+
+    // Identifier of the stepping
+    reg_read(ADDR_ID, value);
+    if (value != (stepping == "b0" ? ID_VALUE_B0 : ID_VALUE))
+      error($sformatf("ID reads %08h on stepping %s", value, stepping == "" ? "release" : stepping));
 
     // Unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
@@ -1338,8 +1388,10 @@ module sutton_rlx_tb;
     finish_traffic_round("counters");
     reg_write_model(ADDR_CONTROL, 32'h0);
     check_registers("CONTROL zero write");
+    check_event_counters("counters", 0);
     clear_flags();
     check_registers("after CLEAR");
+    check_event_counters("counters", 1);
 
     // STATUS in FLUSH: a backlog of distinct vertices in one bank keeps the tile in FLUSH for
     // about 30 cycles, and the read is made at once
@@ -1785,7 +1837,7 @@ module sutton_rlx_tb;
         // The port alone was reset: it must answer before the core, left in a random state, is
         // reset too
         reg_access(1'b0, ADDR_ID, 32'd0, value, read_done, 0);
-        if (value != ID_VALUE)
+        if (value != model.id_value)
           error($sformatf("ID reads %08h after a port reset from a random state", value));
         core_reset();
         wait_clk(4);
@@ -2071,9 +2123,18 @@ module sutton_rlx_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("stepping=%s", stepping))
+      stepping = "";
+    if (stepping == "b0")
+      model.select_b0();
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random32());
-    $display("test %s seed %0d reg_clk phase %0.2f ns", test_name, seed, reg_phase_ns);
+    $display("test %s seed %0d reg_clk phase %0.2f ns%s", test_name, seed, reg_phase_ns,
+             stepping == "" ? "" : {" stepping ", stepping});
+    if (stepping != "" && stepping != "b0") begin
+      error($sformatf("unknown stepping %s", stepping));
+      finish_run();
+    end
     if (!(test_name inside {"workload", "peak", "latency", "hazards", "ownership", "frontier",
                             "registers", "init", "reset_core", "reset_port", "reset_transfer",
                             "random"})) begin
