@@ -365,7 +365,7 @@ lp-sources:
 # caught.
 B0_PATCHES := $(wildcard rtl_b0/*.patch)
 
-.PHONY: b0-rtl b0-sources regs-unit regs-unit-mutants spare-inventory b0-picture
+.PHONY: b0-rtl b0-sources regs-unit regs-unit-mutants spare-inventory cone-slack b0-picture
 
 b0-rtl: $(B0_PATCHES:.patch=.sv)
 
@@ -384,6 +384,13 @@ regs-unit-mutants:
 
 spare-inventory:
 	scripts/spare_inventory $(CHECK_DB) $(CHECKS_OUT)/spare_inventory
+
+# Worst setup at SS and hold at FF of the changed registers' data pins
+cone-slack:
+	for corner in SS FF; do \
+		ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) CORNER=$$corner PATCH_FILE=$(B0_PATCH)/patch.tcl \
+			openroad -no_init -exit -threads 4 flow/b0/cone_slack.tcl | grep CONE_SLACK || exit 1; \
+	done
 
 # The layout picture with the spare cells in black and the ECO's cells in red
 b0-picture:
@@ -488,4 +495,4 @@ margin-table:
 
 checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table \
 	$(if $(filter lp,$(GRADE)),lp-sources trace-compare) \
-	$(if $(filter b0,$(GRADE)),b0-sources regs-unit regs-unit-mutants spare-inventory)
+	$(if $(filter b0,$(GRADE)),b0-sources regs-unit regs-unit-mutants spare-inventory cone-slack)

@@ -242,3 +242,64 @@ The plan of the derivative (specification, Low-power derivative) was worked thro
        lp-sources``.
      - The release 1.2 clean-clone run: the files that releases 1.0 and 1.1 build from, unchanged
        since their release commits.
+
+Review of the stepping B0 plan
+------------------------------
+
+The plan of stepping B0 (specification, Stepping B0) was worked through the sign-off's bench,
+logic, equivalence and frozen rules and through release 1.0's register block and ECO stage. Each
+row is covered by a test or run recorded in ``runs/b0-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The sign-off's bench may not reach inside the design, so it cannot preset a counter, and
+       from the ports saturation takes 2^32 / 8 = 536,870,912 cycles against 40 s for all runs.
+       The saturation logic would stay untested and its mutants would survive.
+     - high
+     - A unit testbench of B0's register block alone presets each counter a few events below
+       0xFFFFFFFF and checks sums of 1 to 8 across the limit, the hold, STATUS bit 9, CLEAR at
+       the saturating edge and a read at that edge. The top bench checks ID, bit 9 low and
+       CLEAR.
+     - ``make regs-unit`` and ``make regs-unit-mutants`` in ``make ci`` (10 of 10 saturation
+       mutants caught, release 1.0's wrapping block rejected); fault
+       ``saturating_carry_inverted``.
+   * - E2
+     - The scan flops have no enable, so the read data register's cone holds the access strobe
+       and address decode, and the counters' cones hold CLEAR and the reset buffers, all of which
+       also drive unchanged registers. Removing whole cones leaves those loads undriven.
+     - high
+     - The patch reuses every net of the start's cones that a proof shows equal to a net of B0's
+       synthesis, removes only cells left without loads, and stops if such a cell lies outside
+       the changed cones. It prints the boundary.
+     - The sign-off's equiv and rtl checks of the final netlist, and the stage's printed
+       boundary (147 nets) and size; fault ``unexpected_change`` for the change finder.
+   * - E3
+     - The bench was locked for the speed and power jobs, and every design description already
+       has twelve runs, the most a bench may have.
+     - medium
+     - B0's checks go into the ``registers`` run through the plusarg ``+stepping=b0``, and the
+       case of the grade's mutant 13 into ``hazards``.
+     - The design, bench, mutants and coverage checks of all four levels on the changed bench.
+   * - E4
+     - A repair after routing adds cells that are never routed or extracted, and new coupling can
+       pull a start endpoint under the 6 ps hold margin, so the repair resizes start cells.
+     - medium
+     - The stage keeps the released ECO order: patch, repair, legalization with every start cell
+       locked, incremental routing, extraction with its stop on a slew or capacitance miss. Each
+       cell that the repair changes outside the cones is printed and counted.
+     - The frozen check and its figures (0 start cells moved, 1 hold buffer added outside the
+       cones), and the extraction check of the stage.
+   * - E5
+     - The frozen clock tree counts every cell with a clock pin as a sink, and a flop with a tied
+       clock is an unconstrained endpoint.
+     - low
+     - B0 has no spare flop, and its metal-only changes cannot add a register.
+     - The frozen check's ``clock_tree`` item, and ``make GRADE=b0 spare-inventory``.

@@ -800,6 +800,25 @@ driver. The scan controller must therefore drive the scan inputs on ``clk`` thro
 faster than ``BUFx2_ASAP7_75t_L``, or give them a minimum delay of at least 10 ps, where release
 1.0 needs only the minimum delay of 0 ps.
 
+Stepping B0
+-----------
+
+Stepping B0 ``sutton_rlx_b0`` (specification, Stepping B0) is release 1.0's layout with an ECO
+in the register block. For the chip it changes only these:
+
+- The LEF pins and the outline are release 1.0's, and the sign-off's frozen check holds ports,
+  pins, pin order, outline, the clock tree and the place of every release 1.0 cell outside the
+  115 register block gates that the patch replaced.
+- The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b0 views`` writes the same set
+  as release 1.0 into ``build/views_b0/``, with release 1.0's SDC of each mode and margin table.
+  The port figures move by a few picoseconds at most, because only the register block and one
+  hold buffer on ``upd_vertex[250]`` changed.
+- Registers: ID reads 0x524C5802, MISROUTED_COUNT and DROPPED_COUNT saturate at 0xFFFFFFFF, and
+  STATUS bit 9 is set while either holds it (interface note, Register port). Software that reads
+  the counters over many rounds should check bit 9 before it takes a rate.
+- B0 carries 56 spare-cell groups (616 cells named ``spare_*``) for later metal-only changes.
+  Such a change cannot add a register.
+
 Clocks and resets
 -----------------
 

@@ -248,6 +248,11 @@ a register access is ordered against core events by the ``clk`` edge at which it
 Reads and writes take the same path, so two requests raised at the same point of ``reg_clk``
 take effect at the same number of ``clk`` edges after it.
 
+The registers are the same in releases 1.0 (``sutton_rlx``), 1.1 (``sutton_rlx_1100``) and 1.2
+(``sutton_rlx_lp``). Stepping B0 (``sutton_rlx_b0``, release 1.3) differs from them only in the
+ID value, STATUS bit 9 and the two event counters, which saturate where the releases wrap. The
+table gives both.
+
 .. list-table::
    :header-rows: 1
    :widths: 9 18 7 12 54
@@ -260,8 +265,9 @@ take effect at the same number of ``clk`` edges after it.
    * - 0x0000
      - ID
      - RO
-     - 0x524C5801
-     - Identifier
+     - 0x524C5801, B0 0x524C5802
+     - Identifier, with the stepping in the low byte. Reads 0x524C5801 in releases 1.0 to 1.2
+       and 0x524C5802 in B0.
    * - 0x0004
      - CONTROL
      - WO
@@ -274,7 +280,8 @@ take effect at the same number of ``clk`` edges after it.
      - 0x00000100
      - Bits 2:0 phase code. Bit 3 INIT busy. Bit 4 an update was misrouted. Bit 5 an update
        was dropped in IDLE. Bit 6 an end arrived without a start. Bit 7 an INIT was ignored.
-       Bit 8 INIT needed.
+       Bit 8 INIT needed. Bit 9, in B0 only, MISROUTED_COUNT or DROPPED_COUNT holds
+       0xFFFFFFFF. Bit 9 is reserved and reads 0 in releases 1.0 to 1.2.
    * - 0x000C
      - VERTEX_BASE
      - RW
@@ -299,12 +306,14 @@ take effect at the same number of ``clk`` edges after it.
      - MISROUTED_COUNT
      - RO
      - 0
-     - Updates dropped in RELAX by the ownership check. Wraps.
+     - Updates dropped in RELAX by the ownership check. Wraps at 2^32 in releases 1.0 to 1.2,
+       saturates at 0xFFFFFFFF in B0.
    * - 0x0020
      - DROPPED_COUNT
      - RO
      - 0
-     - Updates accepted and dropped in IDLE. Wraps.
+     - Updates accepted and dropped in IDLE. Wraps at 2^32 in releases 1.0 to 1.2, saturates
+       at 0xFFFFFFFF in B0.
 
 Unmapped addresses read 0 and ignore writes, as do writes to read-only registers. An address
 must match exactly, so an unaligned address is unmapped. ``reg_rdata`` is zero whenever
@@ -313,6 +322,13 @@ CHANGED_COUNT (12 bits) follows the frontier by one. A CONTROL write acts on the
 ``clk`` edge after the register access. STATUS bits 4
 to 7 are sticky until CONTROL.CLEAR. Bit 8 is set by every core reset and cleared when an INIT
 completes.
+
+MISROUTED_COUNT and DROPPED_COUNT take up to eight events a cycle. In releases 1.0 to 1.2 they
+wrap at 2^32, which at eight events a cycle and 1.0 GHz comes after 0.54 s, and a wrapped count
+reads as a small one. In B0 an edge whose sum would pass 0xFFFFFFFF leaves the counter at
+0xFFFFFFFF, and it holds that value until CONTROL.CLEAR or a core reset. STATUS bit 9 is not a
+register and is not sticky. It follows the counters, so CLEAR or a core reset clears it with
+them.
 
 Where requests meet
 -------------------
@@ -349,6 +365,12 @@ Where requests meet
      - All are applied, the lowest wins, and the vertex leaves once in the frontier.
    * - Two vertices that share an SRAM word
      - Independent. Each half is written alone.
+
+In B0 saturation meets the register port as any other change of a counter does. A read of
+MISROUTED_COUNT or DROPPED_COUNT at the edge at which it saturates returns the value before that
+edge, because the read data register samples the counter at that edge, as for every register.
+CONTROL.CLEAR at the saturating edge leaves the counter at 0, and the events of that edge are
+lost, as with a CLEAR at any counted event.
 
 Resets
 ------

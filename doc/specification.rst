@@ -448,6 +448,33 @@ signed off by ``signoff/sutton_rlx_lp.toml`` with its own design description
   ``reg_rdata`` with ``reg_ack``, every valid and ready in every cycle, and release 1.0's unknown
   bits as matching anything. The two mutants that survive are release 1.0's two.
 
+Stepping B0
+-----------
+
+Stepping B0 (``sutton_rlx_b0``, release 1.3) is release 1.0 with one change to the register
+block, made as an ECO on release 1.0's layout (``flow/b0/``), so that everything the change does
+not touch keeps its signed-off placement, routing and timing. It is built by ``make GRADE=b0``
+and signed off by ``signoff/sutton_rlx_b0.toml`` with its own design description
+(``design_b0.json``).
+
+- The change. MISROUTED_COUNT and DROPPED_COUNT wrap at 2^32 in releases 1.0 to 1.2, so a
+  count taken over a long run can read as a small one. In B0 both saturate at 0xFFFFFFFF and
+  hold it until CONTROL.CLEAR, and STATUS bit 9 reads 1 while either holds 0xFFFFFFFF. ID reads
+  0x524C5802. The interface note (Register port) gives the rules, including the requests that
+  meet at the saturating edge.
+- RTL. ``rtl_b0/sutton_regs.sv`` is the released file with a patch
+  (``rtl_b0/sutton_regs.patch``), and ``design_b0.json`` lists it in place of the released one.
+  ``make b0-sources`` checks that the committed copy equals the patched file. Bit 9 is a compare
+  of the counters' outputs and not a register, so B0 adds no flop, no clock sink and no scan
+  cell, and keeps the same 16 scan chains (longest 672 flops).
+- What stays. Ports, pins, addresses, resets, the other registers, the SDC of each mode and the
+  outline are release 1.0's.
+- Metal-only changes. B0 carries spare-cell groups for later metal-only changes: two-input NAND
+  and NOR gates, inverters, AOI21, OAI21, a two-input XOR, an AO22 and a buffer, with tie cells.
+  B0 has no spare flip-flop, because one would be a sink of the frozen clock tree, or with a
+  tied clock an unconstrained endpoint. A metal-only change of B0 therefore cannot add a
+  register.
+
 Power
 -----
 
@@ -495,10 +522,21 @@ the reset of the dropped flag's sum register, which the flag's own reset overwri
 reset cycle on, well inside the minimum of eight. One holds a bitmap slice's clock gate open,
 which changes only power: a slice with its enable low has nothing to set or clear.
 
-The 1.1 GHz grade's sign-off draws the same 30 mutants and leaves a third survivor, mutant 13,
-which inverts ``lower_best[2]`` in the merge of bank 3: an update that hits pending-buffer entry 2
-of bank 3 is merged only when it is not lower, which the ports would show. The bench's run
-``random`` catches it with ``clk`` at 1.0 ns. At 909 ps the same run's traffic falls differently
-against the register clock, and no run shows the difference at the ports. The bench is locked for
-the grade, so this is a listed weakness of the bench at the grade's period, not a property of the
-design.
+The 1.1 GHz grade's sign-off draws the same 30 mutants. Its mutant 13 inverts ``lower_best[2]``
+in the merge of bank 3, so an update that hits pending-buffer entry 2 of bank 3 is merged only
+when it is not lower. The run ``random`` catches it with ``clk`` at 1.0 ns, but at 909 ps that
+run's traffic falls differently against the register clock and misses it. The run ``hazards``
+therefore also hits pending-buffer entry 2 of every bank with a lower and a not-lower distance,
+which catches mutant 13 at 909 ps. The grade's bench now catches 28 of its 30 mutants (27
+before), and its two survivors are release 1.0's two.
+
+For stepping B0 the sign-off runs each of the bench's twelve runs with the plusarg
+``+stepping=b0``, and the run ``registers`` also checks the ID, STATUS bit 9 low and CLEAR. From
+the ports, saturation takes 2^32 / 8 = 536,870,912 cycles, far beyond the bench's 40 s. So a unit
+testbench of the register block alone (``tb/sutton_regs_b0_tb.sv``, run by ``scripts/regs_unit``
+as ``make regs-unit``, part of ``make ci``) presets each counter a few events below 0xFFFFFFFF.
+It checks sums of 1 to 8 across the limit, the hold, STATUS bit 9, CLEAR at the saturating edge
+and a read at that edge. Each of the ten mutants of the saturation logic in
+``tests/mutants/regs_b0_*.patch`` is caught by it (``make regs-unit-mutants``). A mutant of the
+saturation logic that the sign-off's draw picks survives the sign-off's bench, because it cannot
+be reached from the ports in 40 s, and the unit bench catches it.

@@ -238,3 +238,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,603
      - lp-1.rst
+   * - b0-1 (stepping B0)
+     - ac03e00
+     - ECO on release 1.0's GDS, signed off
+     - +10.1 (sign-off +10.1)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 0
+     - 0
+     - 8,682
+     - b0-1.rst

@@ -31,6 +31,22 @@ sutton_rlx_1100,setup_slack_ns,0.032579
 sutton_rlx_1100,synth_cells,59922
 sutton_rlx_1100,timed_endpoints,53833
 sutton_rlx_1100,wire_length_um,415520
+sutton_rlx_b0,bench_ingress_to_write_cycles,8
+sutton_rlx_b0,bench_peak_updates_per_cycle,8
+sutton_rlx_b0,bench_sustained_updates_per_cycle,4.978
+sutton_rlx_b0,cell_area_um2,8681.72
+sutton_rlx_b0,core_area_um2,24488.8
+sutton_rlx_b0,die_area_um2,25859.6
+sutton_rlx_b0,excepted_endpoints,21000
+sutton_rlx_b0,exceptions,9
+sutton_rlx_b0,hold_slack_ns,0.005978
+sutton_rlx_b0,max_delays_ns,1
+sutton_rlx_b0,period_ns,1
+sutton_rlx_b0,power_mw,98.7081
+sutton_rlx_b0,setup_slack_ns,0.010085
+sutton_rlx_b0,synth_cells,59926
+sutton_rlx_b0,timed_endpoints,53833
+sutton_rlx_b0,wire_length_um,415394
 sutton_rlx_lp,bench_ingress_to_write_cycles,8
 sutton_rlx_lp,bench_peak_updates_per_cycle,8
 sutton_rlx_lp,bench_sustained_updates_per_cycle,4.978

@@ -73,7 +73,8 @@ says = "REGS_UNIT FAIL"
 
 [[fault]]
 name = "unexpected_change"
-command = "make -B GRADE=b0 b0-patch B0_CHANGES=u_regs/misrouted_count*"
+build = "sed -i \"s| 'u_regs/dropped_count[*]'||\" Makefile"
+command = "make -B GRADE=b0 b0-patch"
 says = "ECO_CONES FAIL"
 needs = ["build/flow/results/asap7/sutton_rlx/base/1_synth.odb", "build/flow/results/asap7/sutton_rlx/base_b0/1_synth.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.odb"]
 

@@ -5,7 +5,8 @@ set db [ord::get_db]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin] || [string match "TAPCELL*" $name]} {
+  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin] || [string match "TAPCELL*" $name]
+      || [$inst isDoNotTouch]} {
     continue
   }
   if {[incr count] % 3 == 0} {

@@ -10,7 +10,9 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 **Status: release 1.0 (1.0 GHz), release 1.1 (the 1.1 GHz grade `sutton_rlx_1100`) and
 release 1.2 (the low-power derivative `sutton_rlx_lp`, 76.78 mW on the workload against 98.70
-mW), each signed off by the `signoff` command; one own target open in each.** Release 1.0 is the layout of flow variant
+mW), each signed off by the `signoff` command; one own target open in each. Stepping B0
+(`sutton_rlx_b0`, saturating event counters patched into release 1.0's layout by an ECO) is
+signed off in its whole run and not yet released.** Release 1.0 is the layout of flow variant
 `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
 three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
 figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
@@ -125,7 +127,7 @@ layout of flow variant `eco_1100`, built at commit 401f5fb with the settings of 
 | Four-state reset | no X after reset | pass (RTL and netlist) | `make GRADE=1100 xcheck xcheck-netlist` |
 | Margin table of this flow | within its margin | 73.4 ps against 75 ps (table 105 and 75 ps) | `make GRADE=1100 margin-table` |
 | RC fit | mean within 5%, 90% of nets within 15% | mean +2.79%, 71.3% of 5,444 nets (spread missed, as on release 1.0) | `make GRADE=1100 rc-fit` |
-| Bench, mutants, coverage | as release 1.0 | 4.949 and 8.0 updates a cycle, 8 cycles; mutants 27 of 30 and 20 of 20; 99.79% lines, 99.52% branches | grade sign-off run 1 |
+| Bench, mutants, coverage | as release 1.0 | 4.949 and 8.0 updates a cycle, 8 cycles; mutants 27 of 30 and 20 of 20 in grade sign-off run 1, 28 of 30 with the `hazards` case added after it (runs/b0-1.rst); 99.79% lines, 99.52% branches | grade sign-off run 1 |
 | Leakage of the standard cells, SS and TT | reported beside release 1.0 | 537.0 and 60.32 uW (release 1.0: 528.4 and 59.04 uW) | `scripts/leakage.tcl`, runs/grade-1100.rst |
 | Standard-cell power on the workload (TT) | reported beside release 1.0 | 31.683 mW at 909 ps (release 1.0: 28.777 mW at 1.0 ns) | `make GRADE=1100 idle-power` |
 
@@ -133,10 +135,10 @@ The grade's trials, its routed run and ECO, and the table against release 1.0 (s
 each corner with the worst paths, SLVT, leakage, power, hold buffers, cells, skew, IR, RC fit and
 margin table) are in runs/grade-1100.rst; its picture is runs/route-1100.png.
 
-Open in the grade: the RC fit's spread, as on release 1.0; mutant 13 of the command's draw
-survives the bench at 909 ps though the bench catches it at 1.0 ns, and the bench is locked
-for the grade (`signoff/pending`, specification, Verification); the items of release 1.0 below
+Open in the grade: the RC fit's spread, as on release 1.0; the items of release 1.0 below
 that the grade shares (DRC sampling, the SRAM's typical view, the views' missing derates).
+Mutant 13 of the command's draw, which survived the grade's run 1 at 909 ps, is caught by the
+`hazards` case added with stepping B0 (runs/b0-1.rst).
 
 ## Release 1.1
 
@@ -217,6 +219,45 @@ netlist byte for byte, `SIGNOFF PASS` with the record compared, and the own-chec
 `.ci/run` (rc 0) in 945 s, with CI=true and an empty HOME. Releases 1.0 and 1.1 keep building as released, since the derivative
 only adds files of its own and options to the Makefile (design review row L4).
 
+## Stepping B0 (sutton_rlx_b0)
+
+Stepping B0 makes MISROUTED_COUNT and DROPPED_COUNT saturate at 0xFFFFFFFF, adds STATUS bit 9
+(either counter saturated) and reads ID 0x524C5802 (specification, Stepping B0; design review rows
+E1 to E5). It is built as an ECO on release 1.0's final database, not by a new place and route.
+`make GRADE=b0 eco` synthesizes B0's RTL with the release's settings, proves which register
+inputs changed (`flow/b0/eco_cones.py`: the 64 counter bits and read data bits 0, 1 and 9),
+and patches them into release 1.0's layout with spare-cell groups (`flow/b0/eco_patch.tcl`).
+The patch removes 115 cells, adds 207, reuses 147 boundary nets and moves no start cell. The stage then adds 616
+spare cells in 56 groups.
+
+**Verdict: `SIGNOFF PASS sutton_rlx_b0: 31 passed; not applicable: antenna, rebuilt, levels`** in B0's whole sign-off run 2, with `[frozen]` against
+release 1.0's final database (runs/b0-1.rst, picture runs/route-b0.png). Figures from that run
+and from `make GRADE=b0 -k checks` on the same layout, at commit ac03e00's flow:
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup at SS | no violation | +10.1 ps, grant loop (release 1.0 +10.5) | B0 sign-off run 2 |
+| Hold at FF | no violation | +6.0 ps, `upd_vertex[251]` (release 1.0 +6.1) | B0 sign-off run 2 |
+| Changed cones, setup SS / hold FF | no violation | +209.7 / +32.8 ps | `make GRADE=b0 cone-slack` |
+| Frozen: ports, pins, pin order, outline, clock tree, placement | unchanged | passed; 824 cells added, 115 removed, 0 resized, 0 moved, 715 nets rerouted | B0 sign-off run 2 |
+| Skew, insertion delay | 80 ps, 350 ps | 48.5 ps, 310.6 ps | `make GRADE=b0 check-clock` |
+| SLVT share | at most 25% | 0.99% of 61,195 cells | `make GRADE=b0 check-cells` |
+| Idle standard-cell power | at most 15% | 2.89% | `make GRADE=b0 idle-power` |
+| IR drop | at most 3% | 1.34% | B0 sign-off run 2 |
+| Scan shift | the same chains | 16 chains, longest 672 | `make GRADE=b0 scan-shift` |
+| Margin table | within 35 ps | 34.9 ps | `make GRADE=b0 margin-table` |
+| Power on the workload | reported | 98.708 mW (release 1.0 98.704) | B0 sign-off run 2 |
+| Bench | 4.5, 8, 10 | 4.978, 8, 8 | B0 sign-off run 2 |
+| Mutants, coverage | 85% and 70%, 90% | 28 of 30, 20 of 20; 99.79% lines, 98.59% branches | B0 sign-off run 2 |
+| Saturation unit bench | every mutant caught | pass; 10 of 10 mutants caught | `make regs-unit`, `make regs-unit-mutants` |
+| Spare cells | about 1% | 616 cells (1.02%), worst distance to a spare 29.6 um | `make GRADE=b0 spare-inventory` |
+| RC fit spread | 90% within 15% | 72.1% (missed, as on release 1.0) | `make GRADE=b0 rc-fit` |
+
+Open in B0: the RC fit's spread, as on release 1.0; the release run (`--release`) and the
+clean-clone rebuild of release 1.3 were not run yet, so release 1.3 is not cut; the shared items
+of release 1.0 (DRC sampling, the SRAM's typical view, the views' missing derates). `make
+GRADE=b0 views` builds the same set of views as release 1.0 into `build/views_b0/`.
+
 ## Using it
 
 | Command | What it does |
@@ -253,10 +294,11 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `sutton_rlx` |
 | `rtl_lp/` | The low-power derivative's SRAM wrapper, and its copies of the bank and top written from the released files and a patch |
-| `tb/` | Top-level testbench, SRAM model |
+| `rtl_b0/` | Stepping B0's register block, written from the released file and a patch |
+| `tb/` | Top-level testbench, SRAM model, B0's register block unit testbench |
 | `model/` | Transaction-level reference model, Murphi models |
 | `constraints/` | `func.sdc` and `shift.sdc`; the grade's `func_1100.sdc` and `shift_1100.sdc`, written from them by `grade.py`; the derivative's `func_lp.sdc` and `shift_lp.sdc` |
-| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/` |
+| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/`; B0's synthesis settings, change finder, ECO stage and spare cells in `flow/b0/` |
 | `scripts/` | The project's own checks and reports (leakage, path causes, power split, tree power, trace comparison) |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, design review |
@@ -283,9 +325,8 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   spread, and its ECO repaired what extraction of the routed run showed (runs/flow-route-3.rst).
   The grade's flow keeps a 20% margin and left the ECO nothing to repair (runs/grade-1100.rst);
   release 1.0's flow is kept as released.
-- The grade only: mutant 13 of the command's draw survives the bench at 909 ps, though the
-  bench's run `random` catches it at 1.0 ns; the bench is locked for the grade, so no run was
-  added (`signoff/pending`, specification, Verification).
+- Stepping B0 only: the release run and the clean-clone rebuild of release 1.3 have not been
+  run, so B0 is signed off in its whole run but not released (runs/b0-1.rst, Not run).
 - The grade's lane gate balance returned 3.5 ps on the grant loop at the tree, against about
   15 ps expected: after one lane gate was balanced the next pair of branches, 5.7 ps apart,
   limited, and the rest of the launch-to-capture difference is the derate on each branch below
