@@ -211,6 +211,7 @@ Not run
 -------
 
 - ``signoff run signoff/sutton_rlx_b0.toml --release`` and the clean-clone run of ``make
-  GRADE=b0 signoff`` and ``make GRADE=b0 views`` were not run in this session.
+  GRADE=b0 signoff`` and ``make GRADE=b0 views`` are not part of this record; they ran on the
+  release 1.3 commit (``release-1.3.rst``).
 - The views (``make GRADE=b0 views``, build/views_b0) were built and hold the same set of files
   as the derivative's. They were not compared with release 1.0's views, which were not at hand.

@@ -12,7 +12,8 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 release 1.2 (the low-power derivative `sutton_rlx_lp`, 76.78 mW on the workload against 98.70
 mW), each signed off by the `signoff` command; one own target open in each. Stepping B0
 (`sutton_rlx_b0`, saturating event counters patched into release 1.0's layout by an ECO) is
-signed off in its whole run and not yet released.** Release 1.0 is the layout of flow variant
+signed off in its whole run and cut as release 1.3; its release run and clean-clone rebuild are
+recorded in runs/release-1.3.rst.** Release 1.0 is the layout of flow variant
 `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
 three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
 figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
@@ -253,10 +254,23 @@ and from `make GRADE=b0 -k checks` on the same layout, at commit ac03e00's flow:
 | Spare cells | about 1% | 616 cells (1.02%), worst distance to a spare 29.6 um | `make GRADE=b0 spare-inventory` |
 | RC fit spread | 90% within 15% | 72.1% (missed, as on release 1.0) | `make GRADE=b0 rc-fit` |
 
-Open in B0: the RC fit's spread, as on release 1.0; the release run (`--release`) and the
-clean-clone rebuild of release 1.3 were not run yet, so release 1.3 is not cut; the shared items
-of release 1.0 (DRC sampling, the SRAM's typical view, the views' missing derates). `make
-GRADE=b0 views` builds the same set of views as release 1.0 into `build/views_b0/`.
+Open in B0: the RC fit's spread, as on release 1.0; the shared items of release 1.0 (DRC
+sampling, the SRAM's typical view, the views' missing derates). `make GRADE=b0 views` builds the
+same set of views as release 1.0 into `build/views_b0/`.
+
+## Release 1.3
+
+Release 1.3 is stepping B0's layout above: flow variant `eco_b0`, built by `make GRADE=b0
+signoff` from release 1.0's final database, B0's RTL and the ECO stage of `flow/b0/` of commit
+ac03e00, which later commits leave unchanged. Its verdict is that of B0's sign-off run 2. The
+commit that cuts the release has not yet run `signoff run signoff/sutton_rlx_b0.toml --release`
+or the clean-clone rebuild; both are recorded in runs/release-1.3.rst after it.
+
+Releases 1.0, 1.1 and 1.2 keep building as released (runs/release-1.3.rst): every file that
+their layout builds read is unchanged since their release commits db5c237, ac35ad4 and 038a5f1,
+but the Makefile, which prints the same commands for every stage of each (`make -n -B`). B0 only
+adds files of its own (`rtl_b0/`, `flow/b0/`, `design_b0.json`, `signoff/sutton_rlx_b0*.toml`)
+and branches of the Makefile.
 
 ## Using it
 
@@ -325,8 +339,8 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   spread, and its ECO repaired what extraction of the routed run showed (runs/flow-route-3.rst).
   The grade's flow keeps a 20% margin and left the ECO nothing to repair (runs/grade-1100.rst);
   release 1.0's flow is kept as released.
-- Stepping B0 only: the release run and the clean-clone rebuild of release 1.3 have not been
-  run, so B0 is signed off in its whole run but not released (runs/b0-1.rst, Not run).
+- Release 1.3: at the commit that cuts it, the release run and the clean-clone rebuild have
+  not been run; runs/release-1.3.rst records them once run.
 - The grade's lane gate balance returned 3.5 ps on the grant loop at the tree, against about
   15 ps expected: after one lane gate was balanced the next pair of branches, 5.7 ps apart,
   limited, and the rest of the launch-to-capture difference is the derate on each branch below
