@@ -811,8 +811,13 @@ in the register block. For the chip it changes only these:
   115 register block gates that the patch replaced.
 - The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b0 views`` writes the same set
   as release 1.0 into ``build/views_b0/``, with release 1.0's SDC of each mode and margin table.
-  The port figures move by a few picoseconds at most, because only the register block and one
-  hold buffer on ``upd_vertex[250]`` changed.
+  Against release 1.0's views, built from its final database in the same way, the LEF and the
+  scan chain list are the same byte for byte, the Liberty views have the same 918 pins and 1,515
+  arcs, and each figure of the port table moves by 7.7 ps at most. The largest move in the
+  Liberty views is on ``upd_vertex[250]``, whose new hold buffer adds 28.3 ps to its setup requirement at SS (12.9 ps
+  at FF) and takes about as much off its hold requirement; the group's worst setup stays on
+  ``upd_valid[1]``. The SDC views differ only in the register picked as the reference pin of the
+  port delays.
 - Registers: ID reads 0x524C5802, MISROUTED_COUNT and DROPPED_COUNT saturate at 0xFFFFFFFF, and
   STATUS bit 9 is set while either holds it (interface note, Register port). Software that reads
   the counters over many rounds should check bit 9 before it takes a rate.

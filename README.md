@@ -263,8 +263,15 @@ same set of views as release 1.0 into `build/views_b0/`.
 Release 1.3 is stepping B0's layout above: flow variant `eco_b0`, built by `make GRADE=b0
 signoff` from release 1.0's final database, B0's RTL and the ECO stage of `flow/b0/` of commit
 ac03e00, which later commits leave unchanged. Its verdict is that of B0's sign-off run 2. The
-commit that cuts the release has not yet run `signoff run signoff/sutton_rlx_b0.toml --release`
-or the clean-clone rebuild; both are recorded in runs/release-1.3.rst after it.
+release commit is a3d887a. `signoff run signoff/sutton_rlx_b0.toml --release` on B0's layout
+printed `SIGNOFF PASS sutton_rlx_b0: 31 passed; not applicable: antenna, rebuilt, levels`, with
+the record compared and `[frozen]` at the figures of run 2 (runs/release-1.3.rst). The
+clean-clone rebuild of a3d887a is not recorded yet.
+
+B0's views beside release 1.0's (runs/release-1.3.rst): the LEF and the scan chain list are the
+same byte for byte, the SDC views differ only in the register named as reference pin, and each
+figure of the port table moves by 7.7 ps at most; `upd_vertex[250]`, behind B0's one new hold
+buffer, needs 28.3 ps more setup at SS in the Liberty view.
 
 Releases 1.0, 1.1 and 1.2 keep building as released (runs/release-1.3.rst): every file that
 their layout builds read is unchanged since their release commits db5c237, ac35ad4 and 038a5f1,
@@ -339,8 +346,7 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   spread, and its ECO repaired what extraction of the routed run showed (runs/flow-route-3.rst).
   The grade's flow keeps a 20% margin and left the ECO nothing to repair (runs/grade-1100.rst);
   release 1.0's flow is kept as released.
-- Release 1.3: at the commit that cuts it, the release run and the clean-clone rebuild have
-  not been run; runs/release-1.3.rst records them once run.
+- Release 1.3: the clean-clone rebuild of the release commit a3d887a is not recorded yet.
 - The grade's lane gate balance returned 3.5 ps on the grant loop at the tree, against about
   15 ps expected: after one lane gate was balanced the next pair of branches, 5.7 ps apart,
   limited, and the rest of the launch-to-capture difference is the derate on each branch below
