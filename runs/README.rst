@@ -248,3 +248,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,682
      - b0-1.rst
+   * - rebuild-5 (release 1.3)
+     - a3d887a
+     - ECO on release 1.0's GDS, signed off, from a clean clone
+     - +10.1 (sign-off +10.1)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 0
+     - 0
+     - 8,682
+     - release-1.3.rst

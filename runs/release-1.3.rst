@@ -97,3 +97,72 @@ the layout of B0's sign-off run 2):
   the worst pins stay the same, and
   ``upd_vertex[250]`` is not the worst of its group. The RC fit of the views' set-up reads +3.04%
   and 72.2% on release 1.0, as in its sign-off.
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of the release commit a3d887a, into an empty folder with an empty ``build/``, ran
+on this machine before any other work in it::
+
+    make GRADE=b0 signoff     7,993 s (133.2 minutes), exit status 2
+    make GRADE=b0 views         782 s (13.0 minutes), exit status 0
+
+``make GRADE=b0 signoff`` ran B0's synthesis, release 1.0's whole flow from synthesis to GDS and
+its timing ECO (``make GRADE= eco``, 66 minutes), the change finder, B0's ECO stage, the whole
+sign-off run and the own checks. Exit status 2 comes from the RC fit, whose spread is open. The
+release run above and the clean-clone CI below ran beside it for part of the time.
+
+- Release 1.0's databases equal those in the project's build folder stage by stage, by
+  ``sha1sum``: synthesis ``78dc5598f773``, floorplan ``b5cf96d86311``, placement
+  ``0665f1a30691``, the tree ``0eb227aad527``, global route ``31fcf4b7bec5``, detailed route
+  ``36289b161f7b``, final ``70df540ab737``, and the ECO's final database ``a3a08d3f6a2a`` and
+  netlist ``11b45b73fbf1``, from which B0 starts.
+- B0's synthesis database is equal (``54550b4eff6e``), and its netlist differs only in the
+  folder that its source attributes name. The change finder printed ``ECO_CONES PASS 67
+  register inputs changed, 207 cells in the patch`` and the stage the same boundary of 147 nets.
+- B0's final database and netlist are equal byte for byte (``6_final.odb`` ``b236d4c6bdea``,
+  ``6_final.v`` ``d94bb8475bac``) to those of the layout signed off in ``b0-1.rst`` and in the
+  release run. The GDS differs only in the dates of its library and structure headers (184
+  records of 10,027,859), the SPEF in its date line.
+- The views of ``make GRADE=b0 views`` (Liberty at SS and FF, LEF, netlist, SDC of each mode,
+  scan chains, port figures, margin table and the set-up's cell lists) are equal byte for byte
+  to those in ``build/views_b0/``. The GDS differs only in its header dates, the SPEFs in their
+  date line, and the port derate files, the margin table's and RC fit's logs and scripts and
+  ``tech.mk`` in the folder paths that they name.
+
+The sign-off run compared the record with ``signoff.csv``::
+
+    PASS  frozen       7 of 7 items passed, 209 s
+    PASS  faults       10 of 10 items passed, 595 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sutton_rlx_b0: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+``lock`` was not applicable only because the clean clone has no locked folder beside it. The
+project's own checkout passes ``signoff lock``. ``[frozen]`` gave 824 cells added, 115 removed, 0
+resized, 0 moved and 715 nets rerouted, and the figures line equals the release run's. The own
+checks printed the README's figures::
+
+    XCHECK PASS
+    XCHECK PASS
+    CELL_REPORT PASS SLVT 0.99% of 61195 cells (limit 25%), utilization 45.16%, 52 units
+    CLOCK_REPORT PASS skew 48.5 ps (limit 80), insertion delay 310.6 ps max, 262.1 min, 286.4 mean (limit 350), 10094 sinks, 0 SRAM pins gated alone
+    SCAN_SHIFT PASS 16 chains shift, longest 672 flops
+    IDLE_POWER PASS idle 0.832 mW, full load 28.781 mW of standard-cell power, 2.89% (limit 15%)
+    RC_FIT FAIL flow/layer_rc.tcl: capacitance error mean +2.82% (limit 5%), 72.1% of 5456 nets within 15% (need 90%)
+    MARGIN_TABLE PASS post-CTS slack of the worst 1000 endpoints at most 34.9 ps above signed-off slack (margin 35 ps), mean 1.1
+    REGS_UNIT PASS rtl_b0/sutton_regs.sv (reads checked: 816 in 6670 cycles)
+    REGS_UNIT_MUTANTS PASS 10 of 10 caught (61 s)
+    SPARE_INVENTORY PASS 56 groups, 616 cells (1.02%), worst distance 29.6 um (TIEHI, from scan_en_trunk)
+    CONE_SLACK SS setup worst 209.7 ps at u_regs/dropped_count[9]$_SDFF_PP0_/D over 67 changed data pins, extracted, propagated clocks
+    CONE_SLACK FF hold worst 32.8 ps at u_regs/read_data[9]$_SDFFCE_PP0P_/D over 67 changed data pins, extracted, propagated clocks
+
+The two ``CONE_SLACK`` lines are shortened here by the SPEF's path.
+
+Continuous integration
+----------------------
+
+A clean clone of a3d887a passed ``.ci/run`` (exit status 0, 1,053 s) with CI=true and an empty
+HOME, beside the rebuild. It ran ``make ci``: the grade's SDC check, ``lp-sources``,
+``b0-sources``, ``trace-compare``, the register block's unit bench and its mutants, the bench
+with mutants and coverage, the flow through placement, ``signoff --early`` and the floorplan
+check.

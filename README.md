@@ -8,12 +8,11 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 ![Routed layout of release 1.0: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, SRAMs light blue](runs/route-3.png)
 
-**Status: release 1.0 (1.0 GHz), release 1.1 (the 1.1 GHz grade `sutton_rlx_1100`) and
-release 1.2 (the low-power derivative `sutton_rlx_lp`, 76.78 mW on the workload against 98.70
-mW), each signed off by the `signoff` command; one own target open in each. Stepping B0
-(`sutton_rlx_b0`, saturating event counters patched into release 1.0's layout by an ECO) is
-signed off in its whole run and cut as release 1.3; its release run and clean-clone rebuild are
-recorded in runs/release-1.3.rst.** Release 1.0 is the layout of flow variant
+**Status: release 1.0 (1.0 GHz), release 1.1 (the 1.1 GHz grade `sutton_rlx_1100`), release
+1.2 (the low-power derivative `sutton_rlx_lp`, 76.78 mW on the workload against 98.70 mW) and
+release 1.3 (stepping B0 `sutton_rlx_b0`, saturating event counters patched into release 1.0's
+layout by an ECO), each signed off by the `signoff` command; one own target open in each, the
+RC fit's spread.** Release 1.0 is the layout of flow variant
 `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
 three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
 figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
@@ -26,8 +25,11 @@ except the RC fit, which misses its spread target (below, and in `signoff/pendin
 The 1.1 GHz grade runs the same RTL, synthesized netlist, floorplan, SRAMs, clock gating and
 scan at a 909 ps core clock, built by `make GRADE=1100` into flow variants of its own. The
 low-power derivative gates each SRAM's read and write clocks per access, from RTL and a flow
-variant of its own (`make GRADE=lp`). Their sections below give their verdicts, figures and
-open items.
+variant of its own (`make GRADE=lp`). Stepping B0 is release 1.0's routed layout with its
+register block changed by a functional ECO and spare cells added (`make GRADE=b0`). Their
+sections below give their verdicts, figures and open items; the figures of release 1.3 come
+from B0's sign-off run 2 at ac03e00's flow and were made again by the clean-clone rebuild of
+a3d887a.
 
 The RTL is frozen with a three-entry pending buffer (design review row B1). Its synthesis gives
 59,930 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst, and the
@@ -228,11 +230,11 @@ E1 to E5). It is built as an ECO on release 1.0's final database, not by a new p
 `make GRADE=b0 eco` synthesizes B0's RTL with the release's settings, proves which register
 inputs changed (`flow/b0/eco_cones.py`: the 64 counter bits and read data bits 0, 1 and 9),
 and patches them into release 1.0's layout with spare-cell groups (`flow/b0/eco_patch.tcl`).
-The patch removes 115 cells, adds 207, reuses 147 boundary nets and moves no start cell. The stage then adds 616
-spare cells in 56 groups.
+The patch removes 115 cells, adds 207, reuses 147 boundary nets and moves no start cell. The
+stage then adds 616 spare cells in 56 groups.
 
-**Verdict: `SIGNOFF PASS sutton_rlx_b0: 31 passed; not applicable: antenna, rebuilt, levels`** in B0's whole sign-off run 2, with `[frozen]` against
-release 1.0's final database (runs/b0-1.rst, picture runs/route-b0.png). Figures from that run
+**Verdict: `SIGNOFF PASS sutton_rlx_b0: 31 passed; not applicable: antenna, rebuilt,
+levels`** in B0's whole sign-off run 2, with `[frozen]` against release 1.0's final database (runs/b0-1.rst, picture runs/route-b0.png). Figures from that run
 and from `make GRADE=b0 -k checks` on the same layout, at commit ac03e00's flow:
 
 | Target | Limit | Result | Run |
@@ -265,8 +267,13 @@ signoff` from release 1.0's final database, B0's RTL and the ECO stage of `flow/
 ac03e00, which later commits leave unchanged. Its verdict is that of B0's sign-off run 2. The
 release commit is a3d887a. `signoff run signoff/sutton_rlx_b0.toml --release` on B0's layout
 printed `SIGNOFF PASS sutton_rlx_b0: 31 passed; not applicable: antenna, rebuilt, levels`, with
-the record compared and `[frozen]` at the figures of run 2 (runs/release-1.3.rst). The
-clean-clone rebuild of a3d887a is not recorded yet.
+the record compared and `[frozen]` at the figures of run 2 (runs/release-1.3.rst). A clean
+clone of a3d887a rebuilt it (runs/release-1.3.rst): `make GRADE=b0 signoff` took 133.2 minutes
+(exit status 2 from the RC fit), with release 1.0's flow and ECO inside it, and gave release
+1.0's databases stage by stage and B0's final database and netlist byte for byte, `SIGNOFF PASS`
+with the record compared, the same frozen figures and the own-check figures above; `make
+GRADE=b0 views` took 13.0 minutes and gave the same views. A clean clone of a3d887a passed
+`.ci/run` (rc 0) in 1,053 s, with CI=true and an empty HOME.
 
 B0's views beside release 1.0's (runs/release-1.3.rst): the LEF and the scan chain list are the
 same byte for byte, the SDC views differ only in the register named as reference pin, and each
@@ -346,7 +353,6 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   spread, and its ECO repaired what extraction of the routed run showed (runs/flow-route-3.rst).
   The grade's flow keeps a 20% margin and left the ECO nothing to repair (runs/grade-1100.rst);
   release 1.0's flow is kept as released.
-- Release 1.3: the clean-clone rebuild of the release commit a3d887a is not recorded yet.
 - The grade's lane gate balance returned 3.5 ps on the grant loop at the tree, against about
   15 ps expected: after one lane gate was balanced the next pair of branches, 5.7 ps apart,
   limited, and the rest of the launch-to-capture difference is the derate on each branch below
