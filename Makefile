@@ -63,8 +63,21 @@ VIEWS := $(PROJECT)/build/views_b0
 SIGNOFF_OUT := $(PROJECT)/build/signoff/full_b0
 CHECKS_OUT := build/checks_b0
 DESIGN_JSON := design_b0.json
+else ifeq ($(GRADE),b1)
+SIGNOFF_CONFIG := signoff/sutton_rlx_b1.toml
+FLOW_CONFIG := flow/b1/config.mk
+BASE_VARIANT := base
+ECO_VARIANT := eco_b1
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+MARGIN_TABLE_FILE := flow/setup_margins.mk
+PERIOD_NS := 1.0
+VIEWS := $(PROJECT)/build/views_b1
+SIGNOFF_OUT := $(PROJECT)/build/signoff/full_b1
+CHECKS_OUT := build/checks_b1
+DESIGN_JSON := design_b1.json
 else
-$(error GRADE is empty for release 1.0, 1100 for the 1.1 GHz grade, lp for the low-power derivative or b0 for stepping B0, not '$(GRADE)')
+$(error GRADE is empty for release 1.0, 1100 for the 1.1 GHz grade, lp for the low-power derivative, b0 for stepping B0 or b1 for stepping B1, not '$(GRADE)')
 endif
 
 RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/$(BASE_VARIANT)
@@ -75,7 +88,7 @@ PLACED := $(RESULTS)/3_place.odb
 # Don't-use lists come from the generated set-up. The platform overwrites DONT_USE_CELLS,
 # so it goes on ORFS's command line.
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG)$(if $(filter-out b0,$(GRADE)), FLOW_VARIANT=$(BASE_VARIANT)) \
+	DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG)$(if $(filter-out b0 b1,$(GRADE)), FLOW_VARIANT=$(BASE_VARIANT)) \
 	WORK_HOME=$(FLOW_WORK) \
 	PROJECT_DIR=$(PROJECT) \
 	TECH_DIR=$(TECH_DIR) \
@@ -147,6 +160,17 @@ synth: tech
 
 final:
 	$(MAKE) --no-print-directory GRADE= eco
+else ifeq ($(GRADE),b1)
+# B1's layout is B0's final database changed in metal by the stage of flow/b1/, so every stage
+# before it is B0's, and B0's is release 1.0's with B0's ECO. B1's own synthesis, in flow variant
+# base_b1, is the netlist that the stage's proof and equivalence compare with.
+B1_SYNTH := $(FLOW_WORK)/results/asap7/sutton_rlx/base_b1
+
+synth: tech
+	$(ORFS) FLOW_VARIANT=base_b1 DONT_USE_CELLS="$(call dont_use,TECH_SYNTH_DONT_USE)" synth
+
+final:
+	$(MAKE) --no-print-directory GRADE=b0 eco
 else
 # A grade starts from the release's synthesis: the release's netlist with the grade's SDC
 # becomes the grade's 1_synth.odb. ORFS's own stage targets would synthesize again at the
@@ -202,7 +226,7 @@ endif
 # Setup and hold are repaired on the routed database against its extracted parasitics, and the
 # final report and GDS are written again in the flow variant 'eco', which holds the signed-off
 # layout.
-ifeq ($(GRADE),b0)
+ifneq ($(filter b0 b1,$(GRADE)),)
 eco: synth final
 	$(MAKE) --no-print-directory eco-layout
 else
@@ -247,6 +271,55 @@ $(ECO_RESULTS)/6_final.gds: $(B0_PATCH)/patch.tcl $(START_RESULTS)/6_final.spef 
 		SUTTON_START_RESULTS=$(START_RESULTS) SUTTON_PATCH=$(B0_PATCH)/patch.tcl \
 		SUTTON_SPARES_TCL=$(PROJECT)/flow/b0/spares.tcl RUN_SCRIPT=$(PROJECT)/flow/b0/eco_patch.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		do-6_report do-gds
+else ifeq ($(GRADE),b1)
+# METAL-ONLY ECO OF STEPPING B1
+# eco_map.py puts the gates of the ECO netlist on B0's free spares, nearest first. The stage
+# of flow/b1/ connects them, proves the patched netlist against B1's synthesis before it routes,
+# then routes every changed net and extracts, in flow variant eco_b1. No cell is added, removed,
+# sized or moved.
+B1_ECO := $(PROJECT)/build/b1_eco
+START_RESULTS := $(FLOW_WORK)/results/asap7/sutton_rlx/eco_b0
+B0_SYNTH := $(FLOW_WORK)/results/asap7/sutton_rlx/base_b0
+# The proof's command goes to the stage in one quoted word, so its names carry no quotes.
+B1_CHANGES := $(foreach name,misrouted dropped,$(foreach bit,0 1 2 3,u_regs/$(name)_count[$(bit)]/D)) \
+	$(foreach name,misrouted dropped end_without_start init_ignored,u_regs/$(name)_seen/D) u_regs/read_data[0]/D
+B1_PROOF = python3 $(PROJECT)/flow/b1/eco_proof.py --liberty $(call orfs_value,SLOW_LIB_FILES) \
+	--base-synth $(B1_ECO)/base_synth.txt --synth $(B1_ECO)/synth.txt --start $(B1_ECO)/start.txt \
+	--expect $(B1_CHANGES) --patched
+
+.PHONY: b1-patch b1-terms
+
+b1-patch: $(B1_ECO)/edits.tcl
+
+$(B1_ECO)/edits.tcl: $(START_RESULTS)/6_final.odb $(B0_SYNTH)/1_synth.odb $(B1_SYNTH)/1_synth.odb \
+		flow/b1/clear_keeps_events.eco flow/b1/eco_map.py flow/b0/netlist_dump.tcl
+	mkdir -p $(B1_ECO)
+	for entry in base_synth:$(B0_SYNTH)/1_synth.odb synth:$(B1_SYNTH)/1_synth.odb \
+			start:$(START_RESULTS)/6_final.odb; do \
+		DB=$${entry#*:} OUT=$(B1_ECO)/$${entry%%:*}.txt \
+			openroad -no_init -exit flow/b0/netlist_dump.tcl > /dev/null || exit 1; \
+	done
+	rm -f $@
+	openroad -no_init -no_splash -python -exit flow/b1/eco_map.py $(START_RESULTS)/6_final.odb \
+		flow/b1/clear_keeps_events.eco $(B1_ECO)
+	test -s $@
+
+# The nets of B0's final netlist that the ECO netlist names
+b1-terms: $(B1_ECO)/edits.tcl
+	python3 flow/b1/find_terms.py --liberty $(call orfs_value,SLOW_LIB_FILES) --layout $(B1_ECO)/start.txt \
+		--out $(B1_ECO)/terms.txt
+
+$(ECO_RESULTS)/6_final.gds: $(B1_ECO)/edits.tcl $(START_RESULTS)/6_final.spef flow/b1/eco_stage.tcl \
+		flow/b1/eco_proof.py flow/b0/eco_cones.py flow/b0/netlist.py $(FUNC_SDC)
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		SUTTON_START_RESULTS=$(START_RESULTS) SUTTON_EDITS=$(B1_ECO)/edits.tcl \
+		SUTTON_DUMP_TCL=$(PROJECT)/flow/b0/netlist_dump.tcl SUTTON_PROOF="$(B1_PROOF)" \
+		RUN_SCRIPT=$(PROJECT)/flow/b1/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
 		do-6_report do-gds
@@ -343,10 +416,11 @@ lp-rtl: $(LP_PATCHES:.patch=.sv)
 rtl_lp/%.sv: rtl/%.sv rtl_lp/%.patch
 	patch --quiet --output=$@ rtl/$*.sv rtl_lp/$*.patch
 
-# $(call patched_sources,FOLDER,LABEL) fails when a copy in FOLDER differs from its patched source.
+# $(call patched_sources,FOLDER,LABEL[,BASE]) fails when a copy in FOLDER differs from its source
+# in BASE (rtl by default) with the patch applied.
 patched_sources = for patch in $(wildcard $(1)/*.patch); do \
 		name=$$(basename $$patch .patch); \
-		patch --quiet --output=- rtl/$$name.sv $$patch | cmp -s - $(1)/$$name.sv \
+		patch --quiet --output=- $(or $(3),rtl)/$$name.sv $$patch | cmp -s - $(1)/$$name.sv \
 			|| { echo "$(2) FAIL $(1)/$$name.sv is out of date with its patch"; exit 1; }; \
 	done
 
@@ -383,12 +457,14 @@ regs-unit-mutants:
 	scripts/regs_unit --mutants
 
 spare-inventory:
-	scripts/spare_inventory $(CHECK_DB) $(CHECKS_OUT)/spare_inventory
+	scripts/spare_inventory $(CHECK_DB) $(CHECKS_OUT)/spare_inventory \
+		$(if $(filter b1,$(GRADE)),--used $(B1_ECO)/spares_used.txt)
 
 # Worst setup at SS and hold at FF of the changed registers' data pins
 cone-slack:
 	for corner in SS FF; do \
-		ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) CORNER=$$corner PATCH_FILE=$(B0_PATCH)/patch.tcl \
+		ODB_FILE=$(CHECK_DB) SPEF_FILE=$(SLOW_SPEF) CORNER=$$corner \
+			PATCH_FILE=$(if $(filter b1,$(GRADE)),$(B1_ECO)/edits.tcl,$(B0_PATCH)/patch.tcl) \
 			openroad -no_init -exit -threads 4 flow/b0/cone_slack.tcl | grep CONE_SLACK || exit 1; \
 	done
 
@@ -397,6 +473,39 @@ b0-picture:
 	openroad -python -exit scripts/layout_picture.py $(CHECK_DB) $(CHECKS_OUT)/route-b0.png 800 \
 		--spares --mark $(ECO_RESULTS)/eco_b0_cells.txt
 
+# STEPPING B1 SOURCES, UNIT BENCH, PICTURE AND LAYERS
+# B1's register block is B0's with a patch applied. The unit bench runs with B1's checks.
+B1_PATCHES := $(wildcard rtl_b1/*.patch)
+
+.PHONY: b1-rtl b1-sources regs-unit-b1 regs-unit-b1-mutants b1-picture b1-layers
+
+b1-rtl: $(B1_PATCHES:.patch=.sv)
+
+rtl_b1/%.sv: rtl_b0/%.sv rtl_b1/%.patch
+	patch --quiet --output=$@ rtl_b0/$*.sv rtl_b1/$*.patch
+
+b1-sources:
+	@$(call patched_sources,rtl_b1,B1_SOURCES,rtl_b0)
+	@echo "B1_SOURCES PASS $(words $(B1_PATCHES)) patched RTL files"
+
+regs-unit-b1:
+	scripts/regs_unit --stepping b1
+
+regs-unit-b1-mutants:
+	scripts/regs_unit --stepping b1 --mutants
+
+# The layout picture with the spare cells in black and the spares that B1 takes in red
+b1-picture:
+	awk '$$1 == "used" { print $$2 }' $(B1_ECO)/spares_used.txt > $(CHECKS_OUT)/b1_used.txt
+	openroad -python -exit scripts/layout_picture.py $(CHECK_DB) $(CHECKS_OUT)/route-b1.png 800 \
+		--spares --mark $(CHECKS_OUT)/b1_used.txt --used --nets $(ECO_RESULTS)/eco_b1_nets.txt
+
+# Shapes changed on each layer of the GDS against B0's
+b1-layers:
+	mkdir -p $(CHECKS_OUT)
+	$(PYTHON_EXE) flow/b1/layer_changes.py $(FLOW_WORK)/results/asap7/sutton_rlx/eco_b0/6_final.gds \
+		$(ECO_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(CHECKS_OUT)/layer_changes.rpt
+
 # Every bench run on the derivative and on release 1.0, with their port traces compared wherever
 # the data is qualified.
 .PHONY: trace-compare
@@ -404,7 +513,8 @@ b0-picture:
 trace-compare:
 	scripts/trace_compare
 
-ci: grade-sdc lp-sources trace-compare b0-sources regs-unit regs-unit-mutants bench place early check-floorplan
+ci: grade-sdc lp-sources trace-compare b0-sources regs-unit regs-unit-mutants b1-sources regs-unit-b1 \
+	regs-unit-b1-mutants bench place early check-floorplan
 
 # POWER SPLIT
 # Release 1.0's sign-off power by SRAM pin, unit and register group, with each bank's accesses
@@ -495,4 +605,5 @@ margin-table:
 
 checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table \
 	$(if $(filter lp,$(GRADE)),lp-sources trace-compare) \
-	$(if $(filter b0,$(GRADE)),b0-sources regs-unit regs-unit-mutants spare-inventory cone-slack)
+	$(if $(filter b0,$(GRADE)),b0-sources regs-unit regs-unit-mutants spare-inventory cone-slack) \
+	$(if $(filter b1,$(GRADE)),b1-sources regs-unit-b1 regs-unit-b1-mutants spare-inventory cone-slack b1-layers)

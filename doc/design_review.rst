@@ -303,3 +303,55 @@ row is covered by a test or run recorded in ``runs/b0-1.rst``.
      - low
      - B0 has no spare flop, and its metal-only changes cannot add a register.
      - The frozen check's ``clock_tree`` item, and ``make GRADE=b0 spare-inventory``.
+
+Review of the stepping B1 plan
+------------------------------
+
+The plan of stepping B1 (specification, Stepping B1) was worked through the released register
+block, round control and bench model, B0's spare and ECO scripts and records, and the frozen
+check's rules. Each row is covered by a test or run recorded in ``runs/b1-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The bench's model counts an event at its lane transfer but learns of a CLEAR only when
+       the access completes, 30 to 45 cycles after the edge at which it acts, so events around
+       a CLEAR cannot be predicted. Misrouted and dropped events never share a cycle, and
+       ``init_ignored`` follows a CONTROL access by one edge, so STATUS bit 7's new term cannot
+       be reached from the ports. The patch would be tested at the top by equivalence alone.
+     - high
+     - The ``registers`` run places CLEARs whose edge is known: one raised during a core reset
+       with ``round_end_valid`` held through it (STATUS bit 6), and one found from a read raised
+       at the same ``reg_clk`` point with one misrouted transfer in RELAX and one dropped
+       transfer in IDLE at its edge. The model takes a CLEAR stamped with its edge. Bit 7's term
+       is checked by the unit bench alone.
+     - The ``registers`` run on B1, and once on B0's RTL, where the new cases fail; the unit
+       bench ``make regs-unit-b1`` and its 22 mutants in ``make ci``; fault
+       ``clear_drops_misrouted``.
+   * - F2
+     - B0 made every spare cell and tie net dont_touch, so the first reconnection stops. A tie
+       net that loses a pin, and the bypassed buffer's old output net, keep wires that short to
+       the new nets. An AO22 used as an OR needs one input on its group's TIEHI.
+     - medium
+     - The stage clears dont_touch on each spare it takes and each tie net it changes, and sets
+       it again on what stays spare. Every net whose pins changed is routed again. Unused inputs
+       go to the tie that gives the gate's function.
+     - The stage's proof before routing (fault ``wrong_patch``), its detailed route with no
+       violation and its extraction check, and the sign-off's routing, DRC, equivalence and
+       frozen checks.
+   * - F3
+     - The spare inventory faults any spare whose input is off its tie or whose output is
+       connected, and the bypassed hold buffer is not named ``spare_*``.
+     - medium
+     - The stage's list of spares (``spares_used.txt``) names the 29 spares it took and the
+       freed buffer. The inventory checks those as used or freed and every other spare as
+       spare, and reports what is left by type near the register block.
+     - ``make GRADE=b1 spare-inventory``, and fault ``spare_unlisted`` (a used spare missing
+       from the list).

@@ -250,8 +250,9 @@ take effect at the same number of ``clk`` edges after it.
 
 The registers are the same in releases 1.0 (``sutton_rlx``), 1.1 (``sutton_rlx_1100``) and 1.2
 (``sutton_rlx_lp``). Stepping B0 (``sutton_rlx_b0``, release 1.3) differs from them only in the
-ID value, STATUS bit 9 and the two event counters, which saturate where the releases wrap. The
-table gives both.
+ID value, STATUS bit 9 and the two event counters, which saturate where the releases wrap.
+Stepping B1 (``sutton_rlx_b1``, release 1.4) is B0 with a new ID value and a CONTROL.CLEAR that
+keeps the events of its own edge. The table gives all three.
 
 .. list-table::
    :header-rows: 1
@@ -265,22 +266,22 @@ table gives both.
    * - 0x0000
      - ID
      - RO
-     - 0x524C5801, B0 0x524C5802
-     - Identifier, with the stepping in the low byte. Reads 0x524C5801 in releases 1.0 to 1.2
-       and 0x524C5802 in B0.
+     - 0x524C5801, B0 0x524C5802, B1 0x524C5803
+     - Identifier, with the stepping in the low byte. Reads 0x524C5801 in releases 1.0 to 1.2,
+       0x524C5802 in B0 and 0x524C5803 in B1.
    * - 0x0004
      - CONTROL
      - WO
      - 
      - Bit 0 INIT. Bit 1 CLEAR: clears STATUS bits 4 to 7, MISROUTED_COUNT and DROPPED_COUNT.
-       Reads 0.
+       In B1 each of them loads the events of the CLEAR's own edge instead of 0. Reads 0.
    * - 0x0008
      - STATUS
      - RO
      - 0x00000100
      - Bits 2:0 phase code. Bit 3 INIT busy. Bit 4 an update was misrouted. Bit 5 an update
        was dropped in IDLE. Bit 6 an end arrived without a start. Bit 7 an INIT was ignored.
-       Bit 8 INIT needed. Bit 9, in B0 only, MISROUTED_COUNT or DROPPED_COUNT holds
+       Bit 8 INIT needed. Bit 9, in B0 and B1 only, MISROUTED_COUNT or DROPPED_COUNT holds
        0xFFFFFFFF. Bit 9 is reserved and reads 0 in releases 1.0 to 1.2.
    * - 0x000C
      - VERTEX_BASE
@@ -307,25 +308,26 @@ table gives both.
      - RO
      - 0
      - Updates dropped in RELAX by the ownership check. Wraps at 2^32 in releases 1.0 to 1.2,
-       saturates at 0xFFFFFFFF in B0.
+       saturates at 0xFFFFFFFF in B0 and B1.
    * - 0x0020
      - DROPPED_COUNT
      - RO
      - 0
      - Updates accepted and dropped in IDLE. Wraps at 2^32 in releases 1.0 to 1.2, saturates
-       at 0xFFFFFFFF in B0.
+       at 0xFFFFFFFF in B0 and B1.
 
 Unmapped addresses read 0 and ignore writes, as do writes to read-only registers. An address
 must match exactly, so an unaligned address is unmapped. ``reg_rdata`` is zero whenever
-``reg_ack`` is low. MISROUTED_COUNT and DROPPED_COUNT follow the lanes by two cycles and
-CHANGED_COUNT (12 bits) follows the frontier by one. A CONTROL write acts on the phase one
+``reg_ack`` is low. DROPPED_COUNT counts an update two cycles after its transfer, and
+MISROUTED_COUNT three, because the lane registers its ownership check first. CHANGED_COUNT
+(12 bits) follows the frontier by one. A CONTROL write acts on the phase one
 ``clk`` edge after the register access. STATUS bits 4
 to 7 are sticky until CONTROL.CLEAR. Bit 8 is set by every core reset and cleared when an INIT
 completes.
 
 MISROUTED_COUNT and DROPPED_COUNT take up to eight events a cycle. In releases 1.0 to 1.2 they
 wrap at 2^32, which at eight events a cycle and 1.0 GHz comes after 0.54 s, and a wrapped count
-reads as a small one. In B0 an edge whose sum would pass 0xFFFFFFFF leaves the counter at
+reads as a small one. In B0 and B1 an edge whose sum would pass 0xFFFFFFFF leaves the counter at
 0xFFFFFFFF, and it holds that value until CONTROL.CLEAR or a core reset. STATUS bit 9 is not a
 register and is not sticky. It follows the counters, so CLEAR or a core reset clears it with
 them.
@@ -357,7 +359,12 @@ Where requests meet
    * - A read of a counter, ROUND or STATUS at the edge at which it changes
      - Returns the value before that edge. The order is free.
    * - CONTROL.CLEAR at the edge of a counted event
-     - The register clears, and the event of that edge is lost from the count.
+     - Releases 1.0 to 1.3: the register clears, and the event of that edge is lost from the
+       count and its flag. B1: the counter loads the sum of that edge (0 to 8) and each flag
+       loads its event of that edge, so the event is kept.
+   * - CONTROL.CLEAR raised during a core reset
+     - It waits, and acts at the first edge after the reset, with any event of that edge (in
+       B1, ``round_end_valid`` held through the reset gives STATUS bit 6).
    * - Several lanes with updates to one vertex in one cycle
      - All are applied in one grant of up to ``MERGE_INPUTS`` lanes (8 in this build), and the
        lowest wins. Lanes beyond that retry in the next cycle. The order is free.
@@ -369,8 +376,14 @@ Where requests meet
 In B0 saturation meets the register port as any other change of a counter does. A read of
 MISROUTED_COUNT or DROPPED_COUNT at the edge at which it saturates returns the value before that
 edge, because the read data register samples the counter at that edge, as for every register.
-CONTROL.CLEAR at the saturating edge leaves the counter at 0, and the events of that edge are
-lost, as with a CLEAR at any counted event.
+CONTROL.CLEAR at the saturating edge leaves the counter at 0 in B0, and the events of that edge
+are lost, as with a CLEAR at any counted event.
+
+In B1 a CLEAR keeps the events of its own edge. Each counter loads the sum that is added at that
+edge, 0 to 8, also when it holds 0xFFFFFFFF or would saturate at that edge, and each of STATUS
+bits 4 to 7 loads its event of that edge. An event after the CLEAR's edge counts as usual, and
+one before it is cleared. STATUS bit 9 still follows the counters. CHANGED_COUNT is not touched
+by CLEAR in any release.
 
 Resets
 ------

@@ -475,6 +475,33 @@ and signed off by ``signoff/sutton_rlx_b0.toml`` with its own design description
   tied clock an unconstrained endpoint. A metal-only change of B0 therefore cannot add a
   register.
 
+Stepping B1
+-----------
+
+Stepping B1 (``sutton_rlx_b1``, release 1.4) is B0 with one register change made by metal only:
+B0's final layout keeps every cell, place and fill, and the new logic is made from B0's spare
+cells, connected by new wires (``flow/b1/``). It is built by ``make GRADE=b1`` and signed off by
+``signoff/sutton_rlx_b1.toml`` with its own design description (``design_b1.json``).
+
+- The change. In B0 a CONTROL.CLEAR that acts at the edge of an event loses it: the counters
+  load 0 and STATUS bits 4 to 7 clear, so an error that happens only at that edge is never seen.
+  In B1 MISROUTED_COUNT and DROPPED_COUNT load the sum that is added at that edge (0 to 8), also
+  at 0xFFFFFFFF, and each sticky flag (misrouted, dropped, end without start, INIT ignored)
+  loads its event of that edge. ID reads 0x524C5803. STATUS bit 9 stays a compare of the
+  counters, and CHANGED_COUNT, the other registers, ports, pins, addresses, resets, the SDC of
+  each mode and the outline are B0's.
+- RTL. ``rtl_b1/sutton_regs.sv`` is B0's file with a patch (``rtl_b1/sutton_regs.patch``), and
+  ``make b1-sources`` checks that the committed copy equals the patched file. B1 adds no
+  register: for the counters' bits 0 to 3 and each flag the next state is B0's next state OR
+  (CLEAR AND event), since B0's is 0 whenever CLEAR acts and CLEAR never acts in a core reset.
+  Bits 4 to 31 do not change, and read data bit 0 gains the ID select.
+- The patch. ``flow/b1/clear_keeps_events.eco`` lists 29 gates in the spare cells' types, each
+  naming the nets of B0's final netlist that it connects (found by ``flow/b1/find_terms.py``).
+  ``flow/b1/eco_map.py`` puts each gate on the nearest free spare of its type, and the stage
+  ``flow/b1/eco_stage.tcl`` connects them, proves the patched netlist against B1's synthesis,
+  then routes the changed nets and extracts. B0's hold buffer on ``upd_vertex[250]`` is bypassed
+  by metal and becomes a spare buffer.
+
 Power
 -----
 
@@ -540,3 +567,18 @@ and a read at that edge. Each of the ten mutants of the saturation logic in
 ``tests/mutants/regs_b0_*.patch`` is caught by it (``make regs-unit-mutants``). A mutant of the
 saturation logic that the sign-off's draw picks survives the sign-off's bench, because it cannot
 be reached from the ports in 40 s, and the unit bench catches it.
+
+For stepping B1 the bench runs with ``+stepping=b1``. Its model counts an event when the lane
+transfers it but learns of a CLEAR only when the access completes, 30 to 45 cycles after the
+edge at which the CLEAR acts, so the run ``registers`` places CLEARs whose edge is known and
+gives the model the CLEAR stamped with that edge. A CLEAR raised during a core reset acts at the
+first edge after it, together with the end without start of a ``round_end_valid`` held through
+the reset (STATUS bit 6 reads 1 on B1 and 0 on B0). A CLEAR whose edge is found from a read
+raised at the same ``reg_clk`` point meets one misrouted transfer in RELAX, and another one
+dropped transfer in IDLE, with no other traffic (count and flag read 1 on B1 and 0 on B0).
+STATUS bit 7's new term cannot be reached from the ports, because ``init_ignored`` follows a
+CONTROL access by one edge, when no other access can act. The unit bench of the register block
+with ``-GSTEPPING_B1=1`` (``make regs-unit-b1``, part of ``make ci``) checks it, and checks B1
+exactly: CLEAR at an edge with each sum from 0 to 8, at the saturating edge and at 0xFFFFFFFF,
+each flag's event at CLEAR's edge, and a read after it. Each of the 22 mutants of the new logic
+in ``tests/mutants/regs_b1_*.patch`` is caught by it (``make regs-unit-b1-mutants``).

@@ -7,6 +7,9 @@ package sutton_ref_pkg;
   localparam logic [31:0] UNREACHED = 32'hFFFF_FFFF;
   localparam logic [31:0] ID_VALUE = 32'h524C_5801;
   localparam logic [31:0] ID_VALUE_B0 = 32'h524C_5802;
+  localparam logic [31:0] ID_VALUE_B1 = 32'h524C_5803;
+  localparam int COUNT_DELAY = 2;         // lane transfer edge to counter and flag edge
+  localparam int EVENT_HISTORY = 4096;    // edges of events kept for a late CLEAR
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
@@ -37,6 +40,15 @@ package sutton_ref_pkg;
     logic [31:0] distance;
   } frontier_entry_t;
 
+  // Events acting on the event counters and sticky flags at one clk edge
+  typedef struct {
+    longint edge_number;
+    int misrouted;
+    int dropped;
+    bit end_without_start;
+    bit init_ignored;
+  } edge_events_t;
+
   // TILE MODEL
   // The model sees the tile at transaction level: a round is open between the start and end
   // transfers, and FLUSH and DRAIN are part of it.
@@ -53,6 +65,9 @@ package sutton_ref_pkg;
     logic [31:0] dropped_count;
     logic [31:0] id_value;
     bit saturating;              // stepping B0: the event counters hold at all ones
+    bit clear_keeps_edge;        // stepping B1: CLEAR keeps the events of its own edge
+    longint edge_now;            // clk edge of the calls, set by the bench
+    edge_events_t history [$];
     bit flag_misrouted;
     bit flag_dropped;
     bit flag_end_without_start;
@@ -66,6 +81,8 @@ package sutton_ref_pkg;
     function new();
       id_value = ID_VALUE;
       saturating = 0;
+      clear_keeps_edge = 0;
+      edge_now = 0;
       foreach (distance[i]) begin
         distance[i] = UNREACHED;
         known[i] = 0;
@@ -77,6 +94,64 @@ package sutton_ref_pkg;
     function void select_b0();
       id_value = ID_VALUE_B0;
       saturating = 1;
+    endfunction
+
+    function void select_b1();
+      id_value = ID_VALUE_B1;
+      saturating = 1;
+      clear_keeps_edge = 1;
+    endfunction
+
+    // EVENT HISTORY
+    // The bench learns of a CLEAR only when its access completes, well after the edge at which
+    // it acted, so the events of the last edges are kept to apply it there.
+    function void log_event(longint edge_number, int misrouted, int dropped,
+                            bit end_without_start, bit init_ignored);
+      edge_events_t entry;
+      int place;
+      while (history.size() != 0 && history[0].edge_number < edge_number - EVENT_HISTORY)
+        void'(history.pop_front());
+
+      // Edges come in order, except an end without start, which is logged one edge back
+      place = history.size();
+      while (place > 0 && history[place - 1].edge_number > edge_number)
+        place--;
+      if (place > 0 && history[place - 1].edge_number == edge_number) begin
+        history[place - 1].misrouted += misrouted;
+        history[place - 1].dropped += dropped;
+        history[place - 1].end_without_start |= end_without_start;
+        history[place - 1].init_ignored |= init_ignored;
+        return;
+      end
+      entry.edge_number = edge_number;
+      entry.misrouted = misrouted;
+      entry.dropped = dropped;
+      entry.end_without_start = end_without_start;
+      entry.init_ignored = init_ignored;
+      history.insert(place, entry);
+    endfunction
+
+    // CONTROL.CLEAR acting at clk edge clear_edge. Releases 1.0 to 1.3 lose the events of that
+    // edge, and stepping B1 keeps them.
+    function void clear_at(longint clear_edge);
+      misrouted_count = 0;
+      dropped_count = 0;
+      flag_misrouted = 0;
+      flag_dropped = 0;
+      flag_end_without_start = 0;
+      flag_init_ignored = 0;
+      foreach (history[i]) begin
+        if (history[i].edge_number < clear_edge)
+          continue;
+        if (history[i].edge_number == clear_edge && !clear_keeps_edge)
+          continue;
+        misrouted_count += 32'(history[i].misrouted);
+        dropped_count += 32'(history[i].dropped);
+        flag_misrouted |= history[i].misrouted != 0;
+        flag_dropped |= history[i].dropped != 0;
+        flag_end_without_start |= history[i].end_without_start;
+        flag_init_ignored |= history[i].init_ignored;
+      end
     endfunction
 
     // RESET AND INIT
@@ -100,6 +175,7 @@ package sutton_ref_pkg;
       init_running = 0;
       applied_count = 0;
       unknown_touches = 0;
+      history.delete();
     endfunction
 
     function void init_begin();
@@ -118,6 +194,7 @@ package sutton_ref_pkg;
 
     function void init_ignored();
       flag_init_ignored = 1;
+      log_event(edge_now, 0, 0, 0, 1);
     endfunction
 
     // OWNERSHIP
@@ -137,12 +214,14 @@ package sutton_ref_pkg;
         if (!(saturating && dropped_count == '1))
           dropped_count++;
         flag_dropped = 1;
+        log_event(edge_now + COUNT_DELAY, 0, 1, 0, 0);
         return;
       end
       if (!owns(vertex)) begin
         if (!(saturating && misrouted_count == '1))
           misrouted_count++;
         flag_misrouted = 1;
+        log_event(edge_now + COUNT_DELAY, 1, 0, 0, 0);
         return;
       end
       local_index = int'(vertex[10:0]);
@@ -161,12 +240,15 @@ package sutton_ref_pkg;
       changed_count = 0;
     endfunction
 
-    // Returns the frontier in the order it must leave: ascending local index.
+    // Returns the frontier in the order it must leave: ascending local index. Called at the
+    // edge of the end transfer. An end without start sets its flag one edge earlier, where
+    // the registered round_end_ready is raised.
     function void end_round(ref frontier_entry_t frontier[$]);
       frontier.delete();
       if (!round_open) begin
         changed_count = 0;
         flag_end_without_start = 1;
+        log_event(edge_now - 1, 0, 0, 1, 0);
         return;
       end
       for (int i = 0; i < VERTICES; i++) begin
@@ -222,16 +304,7 @@ package sutton_ref_pkg;
     // knows whether it ran.
     function void write_register(logic [15:0] address, logic [31:0] data, bit idle);
       case (address)
-        ADDR_CONTROL: begin
-          if (data[1]) begin
-            flag_misrouted = 0;
-            flag_dropped = 0;
-            flag_end_without_start = 0;
-            flag_init_ignored = 0;
-            misrouted_count = 0;
-            dropped_count = 0;
-          end
-        end
+        ADDR_CONTROL: if (data[1]) clear_at(edge_now);
         ADDR_VERTEX_BASE: if (idle) vertex_base = {data[31:11], 11'd0};
         ADDR_VERTEX_COUNT: if (idle) vertex_count = data[11:0];
         ADDR_ROUND: round = data;

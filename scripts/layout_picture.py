@@ -1,8 +1,11 @@
 """Draw a placed or routed database as a PNG, cells coloured by unit.
 
 Usage: openroad -python -exit scripts/layout_picture.py DB.odb OUT.png [WIDTH] [--spares] [--mark FILE]
+       [--used] [--nets FILE]
   --spares   marks the spare cells (spare_*) in black
   --mark     marks the instances listed in FILE, one name a line, in red
+  --used     a listed spare is marked red, not black
+  --nets     draws the wires of the nets listed in FILE in blue
 Other cells are drawn paler when anything is marked.
 """
 import argparse
@@ -28,6 +31,7 @@ MACRO = (120, 200, 230)
 BACKGROUND = (255, 255, 255)
 SPARE_MARK = (0, 0, 0)
 LIST_MARK = (230, 0, 0)
+NET_MARK = (0, 90, 255)
 MARK_PIXELS = 3
 PALE = 0.6
 
@@ -65,6 +69,8 @@ parser.add_argument("picture")
 parser.add_argument("width", nargs="?", type=int, default=600)
 parser.add_argument("--spares", action="store_true")
 parser.add_argument("--mark", metavar="FILE")
+parser.add_argument("--used", action="store_true")
+parser.add_argument("--nets", metavar="FILE")
 args = parser.parse_args()
 db_path, png_path, width = args.database, args.picture, args.width
 
@@ -116,13 +122,37 @@ for inst in block.getInsts():
         fill(inst.getBBox(), MACRO)
     elif master.isCore() and not master.isFiller() and "TAPCELL" not in master.getName():
         name = plain_name(inst.getName())
-        if args.spares and name.startswith("spare_"):
+        if args.spares and name.startswith("spare_") and not (args.used and name in listed):
             marks.append((inst.getBBox(), SPARE_MARK))
         elif name in listed:
             marks.append((inst.getBBox(), LIST_MARK))
             found.add(name)
         colour = unit_colour(inst.getName())
         fill(inst.getBBox(), pale(colour) if marking else colour)
+# Wires of the listed nets, segment by segment from the wire's points
+drawn_nets = 0
+if args.nets:
+    with open(args.nets) as names:
+        for line in names:
+            net = block.findNet(line.strip()) if line.strip() else None
+            if net is None or net.getWire() is None:
+                continue
+            drawn_nets += 1
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            last = None
+            while True:
+                opcode = decoder.next()
+                if opcode == odb.dbWireDecoder.END_DECODE:
+                    break
+                if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                    point = decoder.getPoint()
+                    if last is not None:
+                        fill(odb.Rect(min(last[0], point[0]), min(last[1], point[1]),
+                                      max(last[0], point[0]), max(last[1], point[1])), NET_MARK)
+                    last = point
+                elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+                    last = None
 # Marks go on top, at least a few pixels wide, so that single cells show.
 for box, colour in marks:
     mark(box, colour)
@@ -138,6 +168,7 @@ write_png(png_path, width, height, pixels)
 print(f"layout picture {png_path}: {width} x {height}")
 if marking:
     spares = sum(1 for _, colour in marks if colour == SPARE_MARK)
-    print(f"layout picture: {spares} spare cells, {len(found)} of {len(listed)} listed cells marked")
+    print(f"layout picture: {spares} spare cells, {len(found)} of {len(listed)} listed cells marked"
+          + (f", wires of {drawn_nets} nets drawn" if args.nets else ""))
     for name in sorted(listed - found)[:10]:
         print(f"layout picture: {name} is not in the database")

@@ -1,13 +1,16 @@
 `timescale 1ns / 1ps
 
-module sutton_regs_b0_tb;
+module sutton_regs_b0_tb #(
+  parameter bit STEPPING_B1 = 1'b0         // CLEAR keeps the events of its edge, ID 0x524C5803
+);
 
   localparam logic [15:0] ID_ADDRESS = 16'h0000;
   localparam logic [15:0] CONTROL_ADDRESS = 16'h0004;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
+  localparam logic [15:0] CHANGED_COUNT_ADDRESS = 16'h0018;
   localparam logic [15:0] MISROUTED_COUNT_ADDRESS = 16'h001C;
   localparam logic [15:0] DROPPED_COUNT_ADDRESS = 16'h0020;
-  localparam logic [31:0] IDENTIFIER = 32'h524C_5802;
+  localparam logic [31:0] IDENTIFIER = STEPPING_B1 ? 32'h524C_5803 : 32'h524C_5802;
   localparam logic [31:0] LIMIT = 32'hFFFF_FFFF;
   localparam int SATURATED_BIT = 9;
   localparam int ACCESS_TIMEOUT = 20;       // clk cycles to an acknowledge edge
@@ -24,6 +27,9 @@ module sutton_regs_b0_tb;
   logic [31:0] read_data;
   logic [7:0]  misrouted;
   logic [7:0]  dropped;
+  logic        end_without_start;
+  logic        init_ignored;
+  logic [2:0]  emitted;
   logic        init_request;
   logic [20:0] vertex_base;
   logic [11:0] vertex_count;
@@ -45,13 +51,13 @@ module sutton_regs_b0_tb;
     .phase             (3'd0),
     .round_started     (1'b0),
     .round_completed   (1'b0),
-    .end_without_start (1'b0),
-    .init_ignored      (1'b0),
+    .end_without_start (end_without_start),
+    .init_ignored      (init_ignored),
     .init_done         (1'b0),
     .init_request      (init_request),
     .misrouted         (misrouted),
     .dropped           (dropped),
-    .emitted           (3'd0),
+    .emitted           (emitted),
     .vertex_base       (vertex_base),
     .vertex_count      (vertex_count)
   );
@@ -66,7 +72,15 @@ module sutton_regs_b0_tb;
 
   // REFERENCE MODEL
   // Counts follow the lanes by two edges. A CLEAR is applied at the negative edge after the
-  // edge at which its acknowledge rises, and replaces the count that edge computed.
+  // edge at which its acknowledge rises, and replaces the count that edge computed. The flags,
+  // CHANGED_COUNT and the events of each edge are checked on B1 only.
+  typedef struct packed {
+    logic [3:0] misrouted;                  // sums added at the edge
+    logic [3:0] dropped;
+    logic       end_without_start;          // inputs sampled at the edge
+    logic       init_ignored;
+  } edge_events;
+
   longint      cycle;
   logic [3:0]  model_misrouted_sum;
   logic [3:0]  model_dropped_sum;
@@ -76,6 +90,14 @@ module sutton_regs_b0_tb;
   logic [31:0] before_dropped;
   longint      misrouted_limit_cycle;       // latest edge that reached the limit from below
   longint      dropped_limit_cycle;
+  edge_events  added;                       // events of the latest edge
+  edge_events  cleared;                     // events of the latest CLEAR's edge
+  logic [3:0]  model_flags;                 // STATUS bits 7 to 4
+  logic        model_init_needed;
+  logic [2:0]  model_emitted_sum;
+  logic [11:0] model_changed;
+  logic [31:0] before_status;
+  logic [11:0] before_changed;
 
   function automatic logic [31:0] saturate(input logic [31:0] count, input logic [3:0] sum);
     logic [32:0] total;
@@ -88,16 +110,33 @@ module sutton_regs_b0_tb;
     return {22'd0, (misrouted_count == LIMIT) | (dropped_count == LIMIT), 9'd0};
   endfunction
 
+  function automatic logic [3:0] flags_of(input edge_events events);
+    return {events.init_ignored, events.end_without_start, events.dropped != 0,
+            events.misrouted != 0};
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     before_misrouted = model_misrouted;
     before_dropped = model_dropped;
+    before_status = status_of(model_misrouted, model_dropped) |
+                    {23'd0, model_init_needed, model_flags, 4'd0};
+    before_changed = model_changed;
     if (reset) begin
       model_misrouted = '0;
       model_dropped = '0;
       model_misrouted_sum = '0;
       model_dropped_sum = '0;
+      added = '0;
+      model_flags = '0;
+      model_init_needed = 1'b1;
+      model_emitted_sum = '0;
+      model_changed = '0;
     end else begin
+      added = {model_misrouted_sum, model_dropped_sum, end_without_start, init_ignored};
+      model_flags = model_flags | flags_of(added);
+      model_changed = end_without_start ? '0 : model_changed + 12'(model_emitted_sum);
+      model_emitted_sum = emitted;
       model_misrouted = saturate(model_misrouted, model_misrouted_sum);
       model_dropped = saturate(model_dropped, model_dropped_sum);
       if (before_misrouted != LIMIT && model_misrouted == LIMIT)
@@ -125,20 +164,26 @@ module sutton_regs_b0_tb;
         kind = "write";
         expected_data = '0;
         if (request_address == CONTROL_ADDRESS && request_data[1]) begin
-          model_misrouted = '0;
-          model_dropped = '0;
+          cleared = added;
+          model_misrouted = STEPPING_B1 ? 32'(added.misrouted) : '0;
+          model_dropped = STEPPING_B1 ? 32'(added.dropped) : '0;
+          model_flags = STEPPING_B1 ? flags_of(added) : '0;
         end
       end else begin
         case (request_address)
           ID_ADDRESS: expected_data = IDENTIFIER;
           MISROUTED_COUNT_ADDRESS: expected_data = before_misrouted;
           DROPPED_COUNT_ADDRESS: expected_data = before_dropped;
+          CHANGED_COUNT_ADDRESS: expected_data = STEPPING_B1 ? 32'(before_changed) : 'x;
           default: expected_data = 'x;
         endcase
       end
 
-      // STATUS is compared on bit 9 and the unused bits above it
+      // STATUS is compared on bit 9 and the unused bits above it, and on B1 as a whole
       if (!request_write && request_address == STATUS_ADDRESS) begin
+        if (STEPPING_B1 && read_data !== before_status)
+          fail($sformatf("STATUS read 0x%08h at edge %0d, expected 0x%08h", read_data, cycle,
+                         before_status));
         if (read_data[31:SATURATED_BIT] != 23'(status_of(before_misrouted, before_dropped) >> SATURATED_BIT))
           fail($sformatf("STATUS read 0x%08h at edge %0d, bit 9 expected %0b (MISROUTED_COUNT 0x%08h, DROPPED_COUNT 0x%08h before the edge)",
                          read_data, cycle, (before_misrouted == LIMIT) | (before_dropped == LIMIT),
@@ -407,23 +452,28 @@ module sutton_regs_b0_tb;
     expect_saturated(1'b1, {what, " after the STATUS read at its saturating edge"});
   endtask
 
+  // B1 keeps the five events that meet the CLEAR.
   task automatic clear_at_limit(input bit on_dropped);
     logic [31:0] result;
+    logic [31:0] kept_misrouted;
+    logic [31:0] kept_dropped;
     string what;
     what = on_dropped ? "DROPPED_COUNT" : "MISROUTED_COUNT";
+    kept_misrouted = STEPPING_B1 && !on_dropped ? 32'd5 : '0;
+    kept_dropped = STEPPING_B1 && on_dropped ? 32'd5 : '0;
     if (on_dropped)
       preset(32'h0000_0009, LIMIT - 32'd1);
     else
       preset(LIMIT - 32'd1, 32'h0000_0009);
     access_at_limit(on_dropped, 1'b1, CONTROL_ADDRESS, 32'h2, result);
     settle();
-    expect_read(MISROUTED_COUNT_ADDRESS, '0, {"MISROUTED_COUNT after CLEAR at the saturating edge of ", what});
-    expect_read(DROPPED_COUNT_ADDRESS, '0, {"DROPPED_COUNT after CLEAR at the saturating edge of ", what});
+    expect_read(MISROUTED_COUNT_ADDRESS, kept_misrouted, {"MISROUTED_COUNT after CLEAR at the saturating edge of ", what});
+    expect_read(DROPPED_COUNT_ADDRESS, kept_dropped, {"DROPPED_COUNT after CLEAR at the saturating edge of ", what});
     expect_saturated(1'b0, {"CLEAR at the saturating edge of ", what});
     pulse(3, 4);
     settle();
-    expect_read(MISROUTED_COUNT_ADDRESS, 32'd3, {"MISROUTED_COUNT counting after CLEAR at the edge of ", what});
-    expect_read(DROPPED_COUNT_ADDRESS, 32'd4, {"DROPPED_COUNT counting after CLEAR at the edge of ", what});
+    expect_read(MISROUTED_COUNT_ADDRESS, kept_misrouted + 32'd3, {"MISROUTED_COUNT counting after CLEAR at the edge of ", what});
+    expect_read(DROPPED_COUNT_ADDRESS, kept_dropped + 32'd4, {"DROPPED_COUNT counting after CLEAR at the edge of ", what});
   endtask
 
   // STATUS BIT 9
@@ -482,6 +532,235 @@ module sutton_regs_b0_tb;
     expect_saturated(1'b0, "after reset");
   endtask
 
+  // CLEAR AT AN EVENT EDGE
+  // The CLEAR and the events start at the same edge. Lanes are added two edges after they are
+  // set and the round-control inputs act one edge after, so each set of events is driven at its
+  // own offset to land at the edge before the CLEAR, at its edge or at the edge after it.
+  int clears_checked;
+
+  task automatic set_lanes(input int misrouted_events, input int dropped_events);
+    misrouted <= lanes(misrouted_events);
+    dropped <= lanes(dropped_events);
+    rotation++;
+  endtask
+
+  task automatic clear_at_events(input edge_events earlier, input edge_events on_edge,
+                                 input edge_events later);
+    logic [31:0] ignored;
+    cleared = 'x;
+    fork
+      access(1'b1, CONTROL_ADDRESS, 32'h2, ignored);
+      begin
+        @(posedge clk);
+        set_lanes(int'(earlier.misrouted), int'(earlier.dropped));
+        @(posedge clk);
+        set_lanes(int'(on_edge.misrouted), int'(on_edge.dropped));
+        end_without_start <= earlier.end_without_start;
+        init_ignored <= earlier.init_ignored;
+        @(posedge clk);
+        set_lanes(int'(later.misrouted), int'(later.dropped));
+        end_without_start <= on_edge.end_without_start;
+        init_ignored <= on_edge.init_ignored;
+        @(posedge clk);
+        set_lanes(0, 0);
+        end_without_start <= later.end_without_start;
+        init_ignored <= later.init_ignored;
+        @(posedge clk);
+        end_without_start <= 1'b0;
+        init_ignored <= 1'b0;
+      end
+    join
+    if (cleared !== on_edge)
+      fail($sformatf("CLEAR at edge %0d met events 0x%03h, expected 0x%03h", access_cycle,
+                     cleared, on_edge));
+  endtask
+
+  // A read cannot act at the CLEAR's own edge, so the result is read afterwards.
+  task automatic expect_after_clear(input logic [31:0] misrouted_count,
+                                    input logic [31:0] dropped_count, input logic [3:0] flags,
+                                    input string what);
+    logic saturated;
+    saturated = (misrouted_count == LIMIT) | (dropped_count == LIMIT);
+    settle();
+    expect_read(MISROUTED_COUNT_ADDRESS, misrouted_count, {what, ", MISROUTED_COUNT"});
+    expect_read(DROPPED_COUNT_ADDRESS, dropped_count, {what, ", DROPPED_COUNT"});
+    expect_read(STATUS_ADDRESS, {22'd0, saturated, 1'b1, flags, 4'd0}, {what, ", STATUS"});
+    clears_checked++;
+  endtask
+
+  function automatic edge_events lane_events(input int misrouted_events, input int dropped_events);
+    return {4'(misrouted_events), 4'(dropped_events), 2'b00};
+  endfunction
+
+  // Sums 0 to 8 on both counters, alone and between other sums. The presets have low bits
+  // set, so that a CLEAR that keeps or merges the old count is seen.
+  task automatic clear_sums();
+    edge_events none;
+    edge_events earlier;
+    edge_events on_edge;
+    edge_events later;
+    string what;
+    none = '0;
+    for (int sum = 0; sum <= 8; sum++) begin
+      on_edge = lane_events(sum, 8 - sum);
+      what = $sformatf("CLEAR at sums %0d and %0d", sum, 8 - sum);
+      preset(32'h1357_9BDF + 32'(sum << 4), 32'h0246_8ACE + 32'(sum << 8));
+      clear_at_events(none, on_edge, none);
+      expect_after_clear(32'(sum), 32'(8 - sum), flags_of(on_edge), what);
+
+      earlier = lane_events((sum + 3) % 9, (11 - sum) % 9);
+      later = lane_events((sum + 7) % 9, (15 - sum) % 9);
+      preset(32'h0000_0F0F + 32'(sum), 32'h7000_00FF - 32'(sum));
+      clear_at_events(earlier, on_edge, later);
+      expect_after_clear(32'(on_edge.misrouted) + 32'(later.misrouted),
+                         32'(on_edge.dropped) + 32'(later.dropped),
+                         flags_of(on_edge) | flags_of(later),
+                         {what, " between other sums"});
+    end
+  endtask
+
+  // The edge of the CLEAR would reach or pass the limit, or the counters already hold it. A
+  // single event can only reach it.
+  function automatic logic [31:0] below_limit(input int sum, input int past);
+    return LIMIT - 32'(sum > 1 ? sum - past : sum);
+  endfunction
+
+  task automatic clear_limits();
+    edge_events none;
+    edge_events on_edge;
+    string what;
+    none = '0;
+    for (int sum = 1; sum <= 8; sum++) begin
+      on_edge = lane_events(sum, 9 - sum);
+      for (int past = 0; past < 2; past++) begin
+        what = $sformatf("CLEAR at sums %0d and %0d from 0x%08h and 0x%08h", sum, 9 - sum,
+                         below_limit(sum, past), below_limit(9 - sum, past));
+        preset(below_limit(sum, past), below_limit(9 - sum, past));
+        clear_at_events(none, on_edge, none);
+        if (misrouted_limit_cycle != access_cycle || dropped_limit_cycle != access_cycle)
+          fail($sformatf("%s: CLEAR edge %0d, saturating edges %0d and %0d", what, access_cycle,
+                         misrouted_limit_cycle, dropped_limit_cycle));
+        expect_after_clear(32'(sum), 32'(9 - sum), flags_of(on_edge), what);
+      end
+    end
+    for (int sum = 0; sum <= 8; sum++) begin
+      on_edge = lane_events(sum, 8 - sum);
+      what = $sformatf("CLEAR at sums %0d and %0d with both counters at 0xFFFFFFFF", sum,
+                       8 - sum);
+      preset(LIMIT, LIMIT);
+      expect_saturated(1'b1, what);
+      clear_at_events(none, on_edge, none);
+      expect_after_clear(32'(sum), 32'(8 - sum), flags_of(on_edge), what);
+    end
+  endtask
+
+  // STICKY FLAGS AT CLEAR
+  // All four flags are set first, so that the CLEAR is seen to drop the three without an event.
+  task automatic raise_flags();
+    @(posedge clk);
+    set_lanes(1, 1);
+    end_without_start <= 1'b1;
+    init_ignored <= 1'b1;
+    @(posedge clk);
+    set_lanes(0, 0);
+    end_without_start <= 1'b0;
+    init_ignored <= 1'b0;
+    settle();
+  endtask
+
+  task automatic clear_flags();
+    edge_events none;
+    edge_events all;
+    edge_events on_edge;
+    string names[4];
+    names = '{"misrouted", "dropped", "end_without_start", "init_ignored"};
+    none = '0;
+    all = {4'd1, 4'd1, 1'b1, 1'b1};
+    for (int flag = 0; flag < 4; flag++) begin
+      on_edge = {4'(flag == 0), 4'(flag == 1), flag == 2, flag == 3};
+      raise_flags();
+      preset(32'd20, 32'd30);
+      clear_at_events(none, on_edge, none);
+      expect_after_clear(32'(on_edge.misrouted), 32'(on_edge.dropped), 4'(1 << flag),
+                         {"CLEAR at a single ", names[flag], " event"});
+    end
+    raise_flags();
+    clear_at_events(none, all, none);
+    expect_after_clear(32'd1, 32'd1, 4'hF, "CLEAR at all four events");
+    raise_flags();
+    clear_at_events(all, none, none);
+    expect_after_clear('0, '0, 4'h0, "CLEAR one edge after all four events");
+    clear_at_events(none, none, all);
+    expect_after_clear(32'd1, 32'd1, 4'hF, "CLEAR one edge before all four events");
+  endtask
+
+  // Round-control events held through a core reset and dropped with it set no flag, because
+  // a term built from a combined reset and CLEAR net would let them in.
+  task automatic reset_with_events();
+    raise_flags();
+    @(posedge clk);
+    reset <= 1'b1;
+    end_without_start <= 1'b1;
+    init_ignored <= 1'b1;
+    repeat (6) @(posedge clk);
+    reset <= 1'b0;
+    end_without_start <= 1'b0;
+    init_ignored <= 1'b0;
+    settle();
+    expect_read(STATUS_ADDRESS, 32'h0000_0100, "STATUS after a core reset with both inputs held");
+  endtask
+
+  // A CLEAR raised in a core reset waits and acts at the first edge after it, together with a
+  // round end request held through the reset.
+  task automatic clear_after_reset();
+    logic [31:0] ignored;
+    edge_events on_edge;
+    on_edge = {4'd0, 4'd0, 1'b1, 1'b0};
+    raise_flags();
+    cleared = 'x;
+    fork
+      access(1'b1, CONTROL_ADDRESS, 32'h2, ignored);
+      begin
+        @(posedge clk);
+        reset <= 1'b1;
+        end_without_start <= 1'b1;
+        repeat (8) @(posedge clk);
+        reset <= 1'b0;
+        @(posedge clk);
+        end_without_start <= 1'b0;
+      end
+    join
+    if (cleared !== on_edge)
+      fail($sformatf("CLEAR after a core reset at edge %0d met events 0x%03h, expected 0x%03h",
+                     access_cycle, cleared, on_edge));
+    expect_after_clear('0, '0, 4'b0100, "CLEAR at the first edge after a core reset");
+  endtask
+
+  // CHANGED_COUNT keeps counting through a CLEAR.
+  task automatic changed_across_clear();
+    logic [31:0] start;
+    logic [31:0] ignored;
+    @(posedge clk);
+    emitted <= 3'd3;
+    @(posedge clk);
+    emitted <= 3'd0;
+    settle();
+    read(CHANGED_COUNT_ADDRESS, start);
+    if (start == 0)
+      fail("CHANGED_COUNT did not count before the CLEAR");
+    fork
+      access(1'b1, CONTROL_ADDRESS, 32'h2, ignored);
+      begin
+        @(posedge clk);
+        emitted <= 3'd4;
+        repeat (6) @(posedge clk);
+        emitted <= 3'd0;
+      end
+    join
+    settle();
+    expect_read(CHANGED_COUNT_ADDRESS, start + 32'd24, "CHANGED_COUNT across a CLEAR");
+  endtask
+
   // SEQUENCE
   initial begin
     cycle = 0;
@@ -501,6 +780,16 @@ module sutton_regs_b0_tb;
     request_data = '0;
     misrouted = '0;
     dropped = '0;
+    end_without_start = 1'b0;
+    init_ignored = 1'b0;
+    emitted = '0;
+    added = '0;
+    cleared = '0;
+    model_flags = '0;
+    model_init_needed = 1'b1;
+    model_emitted_sum = '0;
+    model_changed = '0;
+    clears_checked = 0;
     repeat (6) @(posedge clk);
     reset <= 1'b0;
     settle();
@@ -537,8 +826,19 @@ module sutton_regs_b0_tb;
       clear_at_limit(counter == 1);
     end
 
+    if (STEPPING_B1) begin
+      clear_sums();
+      clear_limits();
+      clear_flags();
+      reset_with_events();
+      clear_after_reset();
+      changed_across_clear();
+    end
+
     expect_read(ID_ADDRESS, IDENTIFIER, "ID");
 
+    if (STEPPING_B1)
+      $display("CLEAR edges checked: %0d", clears_checked);
     $display("reads checked: %0d in %0d cycles", reads_checked, cycle);
     $display("BENCH PASS");
     $finish;

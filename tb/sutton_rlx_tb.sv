@@ -143,6 +143,7 @@ module sutton_rlx_tb;
   bit checks_on;                 // protocol checks and model tracking
   bit chaos;                     // random input drive, no checks
   longint unsigned cycle;
+  realtime clk_rise_time;
   int core_low_edges;
   int core_high_edges;
   bit core_quiet;                // rst_n has acted and outputs must be low
@@ -151,14 +152,18 @@ module sutton_rlx_tb;
   bit port_quiet;
   realtime core_reset_fall_time;
   realtime core_reset_release_time;
+  longint unsigned core_release_cycle;   // first edge with rst_n high
   int start_count;
   int end_count;
   realtime start_time;
   realtime end_time;
+  longint unsigned end_cycle;
   bit last_end_without_start;
   longint unsigned accepted_total;
   longint unsigned accepted_lane [8];
   bit lane_taken [8];
+  bit logging_transfers;
+  longint unsigned logged_transfers [$];   // edges of the lane transfers while logging
   bit measuring;
   longint unsigned measure_cycles;
   longint unsigned measure_transfers;
@@ -193,6 +198,8 @@ module sutton_rlx_tb;
     logic [7:0] transfers;
     bit event_lost;
     cycle++;
+    clk_rise_time = $realtime;
+    model.edge_now = longint'(cycle);
     if (cycle > watchdog_cycles) begin
       error($sformatf("watchdog after %0d cycles", cycle));
       finish_run();
@@ -206,8 +213,10 @@ module sutton_rlx_tb;
         core_reset_fall_time = $realtime;
     end else begin
       core_high_edges++;
-      if (core_high_edges == 1 && core_low_edges > 0)
+      if (core_high_edges == 1 && core_low_edges > 0) begin
         core_reset_release_time = $realtime;
+        core_release_cycle = cycle;
+      end
       if (core_high_edges > 2)
         core_low_edges = 0;
     end
@@ -237,6 +246,8 @@ module sutton_rlx_tb;
     for (int lane = 0; lane < 8; lane++) begin
       if (transfers[lane]) begin
         lane_taken[lane] = 1;
+        if (logging_transfers)
+          logged_transfers.push_back(cycle);
         accepted_total++;
         accepted_lane[lane]++;
         if (checks_on && !event_lost) begin
@@ -277,6 +288,7 @@ module sutton_rlx_tb;
     if (round_end_valid && round_end_ready && !event_lost) begin
       end_count++;
       end_time = $realtime;
+      end_cycle = cycle;
       if (checks_on)
         round_end_check();
     end
@@ -557,6 +569,7 @@ module sutton_rlx_tb;
   // REGISTER HOST
   bit reg_busy;
   realtime access_start_time;
+  longint unsigned access_start_cycle;
   realtime access_ack_time;
 
   // One access as the host makes it: request and fields held until reg_ack, released in the
@@ -579,6 +592,7 @@ module sutton_rlx_tb;
     reg_addr = address;
     reg_wdata = write ? data : random32();
     access_start_time = $realtime;
+    access_start_cycle = cycle;
     forever begin
       @(negedge reg_clk);
       if (!reg_rst_n)
@@ -1299,6 +1313,200 @@ module sutton_rlx_tb;
                       where, misrouted, dropped, status));
   endtask
 
+  // CLEAR AT A KNOWN EDGE
+  // Releases 1.0 to 1.3 lose the events of the CLEAR's own edge, and stepping B1 keeps them. The
+  // bench learns of a CLEAR only when its access completes, so these cases find the edge at
+  // which it acts and put exactly one event on it.
+  function automatic string stepping_name();
+    return stepping == "" ? "release" : stepping;
+  endfunction
+
+  function automatic logic [31:0] event_vertex(bit misrouted);
+    return misrouted ? {~model.vertex_base[31:11], 11'd5} : owned(5);
+  endfunction
+
+  // A CLEAR that reaches the core during a reset waits, and acts at the first edge after it,
+  // where a round end held through the reset is answered as an end without start.
+  task automatic clear_after_core_reset();
+    string where;
+    logic [31:0] value;
+    bit done;
+    int ends_before;
+    longint unsigned clear_edge;
+    where = "CLEAR and end without start at the first edge after a core reset";
+    wait_lanes_idle();
+    @(negedge clk);
+    rst_n = 1'b0;
+    while (core_low_edges < 3)
+      @(negedge clk);
+    round_end_valid = 1'b1;
+    ends_before = end_count;
+    @(negedge reg_clk);
+    fork
+      reg_access(1'b1, ADDR_CONTROL, 32'h2, value, done, 1);
+      begin
+        wait_clk(40);
+        rst_n = 1'b1;
+        for (int waited = 0; end_count == ends_before && waited < ROUND_TIMEOUT; waited++)
+          @(negedge clk);
+        round_end_valid = 1'b0;
+      end
+    join
+
+    // The core leaves reset at the second edge with rst_n high
+    clear_edge = core_release_cycle + 2;
+    if (!done || access_ack_time < core_reset_release_time)
+      error($sformatf("%s: CLEAR acknowledged at %0.3f ns, reset ended at %0.3f ns", where,
+                      access_ack_time, core_reset_release_time));
+    if (end_count != ends_before + 1 || !last_end_without_start)
+      error($sformatf("%s: %0d end transfers, end without start %0d", where,
+                      end_count - ends_before, last_end_without_start));
+    else if (end_cycle != clear_edge + 1)
+      error($sformatf("%s: end transfer at edge %0d, first edge after the reset %0d", where,
+                      end_cycle, clear_edge));
+    model.clear_at(clear_edge);
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_END_WITHOUT_START] != model.clear_keeps_edge)
+      error($sformatf("%s: STATUS %08h on stepping %s", where, value, stepping_name()));
+    check_registers(where);
+  endtask
+
+  // Waits for a falling reg_clk edge that stands where an earlier one stood against clk, to
+  // within one step of the two clocks' phase. Every edge does when the clk period divides 10 ns.
+  task automatic wait_reg_point(realtime point, output bit found);
+    localparam real POINT_TOLERANCE_NS = 0.008;
+    realtime distance;
+    found = 0;
+    for (int waited = 0; waited < 1000 && !found; waited++) begin
+      @(negedge reg_clk);
+      distance = $realtime - clk_rise_time - point;
+      if (distance < 0)
+        distance = -distance;
+      if (distance > period_ns / 2.0)
+        distance = period_ns - distance;
+      found = distance < POINT_TOLERANCE_NS;
+    end
+    if (!found)
+      error("no reg_clk edge at the point of the first read");
+  endtask
+
+  // Finds the number of clk edges from a request raised at a falling reg_clk edge to the edge at
+  // which it acts, from a read of the counter against one counted event in every cycle. The read
+  // returns the count before its edge. The first call takes the next reg_clk edge and gives its
+  // point, later calls wait for that point. Gives -1 when the read cannot be placed.
+  task automatic find_access_edge(bit misrouted, bit first, inout realtime point,
+                                  output longint offset);
+    localparam int STREAM = 32;
+    logic [15:0] address;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    bit done;
+    bit found;
+    int seen;
+    address = misrouted ? ADDR_MISROUTED_COUNT : ADDR_DROPPED_COUNT;
+    offset = -1;
+    reg_read(address, count_before);
+    if (first) begin
+      @(negedge reg_clk);
+      point = $realtime - clk_rise_time;
+    end else begin
+      wait_reg_point(point, found);
+      if (!found)
+        return;
+    end
+    logged_transfers.delete();
+    logging_transfers = 1;
+    for (int i = 0; i < STREAM; i++)
+      send(0, event_vertex(misrouted), 32'd7);
+    reg_access(1'b0, address, 32'd0, value, done, 1);
+    wait_lanes_idle();
+    logging_transfers = 0;
+    seen = int'(value - count_before);
+    if (logged_transfers.size() != STREAM ||
+        logged_transfers[STREAM - 1] != logged_transfers[0] + STREAM - 1) begin
+      error($sformatf("counter read: %0d of %0d events, not one a cycle", logged_transfers.size(),
+                      STREAM));
+      return;
+    end
+    if (seen < 1 || seen >= STREAM) begin
+      error($sformatf("counter read of %04h saw %0d of %0d events", address, seen, STREAM));
+      return;
+    end
+    offset = longint'(logged_transfers[seen - 1] + COUNT_DELAY + 1) - longint'(access_start_cycle);
+  endtask
+
+  // The CLEAR is raised at the same reg_clk point as the read that found the edge, so it acts
+  // that many edges after its request. Its event takes the same counter path as the read's
+  // events, so the counter's own delay drops out. The edge is found again afterwards, and the
+  // case is judged only when it has not moved.
+  task automatic clear_on_event(bit misrouted);
+    string where;
+    logic [15:0] address;
+    int flag;
+    realtime point;
+    longint offset_before;
+    longint offset_after;
+    longint unsigned clear_edge;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit done;
+    bit found;
+    where = misrouted ? "CLEAR at a misrouted update in RELAX"
+                      : "CLEAR at a dropped update in IDLE";
+    address = misrouted ? ADDR_MISROUTED_COUNT : ADDR_DROPPED_COUNT;
+    flag = misrouted ? STATUS_MISROUTED : STATUS_DROPPED;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      find_access_edge(misrouted, 1, point, offset_before);
+      if (offset_before < 0)
+        return;
+
+      // CLEAR and one event counted at its edge
+      wait_reg_point(point, found);
+      if (!found)
+        return;
+      logged_transfers.delete();
+      logging_transfers = 1;
+      fork
+        reg_access(1'b1, ADDR_CONTROL, 32'h2, value, done, 1);
+        begin
+          wait (reg_req);
+          clear_edge = access_start_cycle + longint'(offset_before);
+          while (cycle + COUNT_DELAY + 2 < clear_edge)
+            @(negedge clk);
+          @(posedge clk);
+          #(period_ns / 4.0);
+          send(0, event_vertex(misrouted), 32'd7);
+        end
+      join
+      wait_lanes_idle();
+      logging_transfers = 0;
+      if (logged_transfers.size() != 1 || logged_transfers[0] + COUNT_DELAY != clear_edge) begin
+        error($sformatf("%s: event transfer at edge %0d, CLEAR at edge %0d", where,
+                        logged_transfers.size() == 0 ? 0 : logged_transfers[0], clear_edge));
+        return;
+      end
+      model.clear_at(clear_edge);
+      reg_read(address, count);
+      reg_read(ADDR_STATUS, status);
+
+      find_access_edge(misrouted, 0, point, offset_after);
+      if (offset_after == offset_before) begin
+        note($sformatf("%s: the request acts %0d edges after it is raised, as the counter sees it",
+                       where, offset_before));
+        if (count != 32'(model.clear_keeps_edge) || status[flag] != model.clear_keeps_edge)
+          error($sformatf("%s: count %0d, STATUS %08h on stepping %s", where, count, status,
+                          stepping_name()));
+        check_registers(where);
+        return;
+      end
+      note($sformatf("%s: access edge moved from %0d to %0d edges, case repeated", where,
+                     offset_before, offset_after));
+      clear_flags();
+    end
+    error($sformatf("%s: access edge never held still", where));
+  endtask
+
   task automatic test_registers();
     logic [15:0] unmapped [$] = '{16'h0001, 16'h0002, 16'h0003, 16'h000D, 16'h0015, 16'h0024,
                                   16'h0028, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'h8008,
@@ -1312,8 +1520,8 @@ module sutton_rlx_tb;
 
     // Identifier of the stepping
     reg_read(ADDR_ID, value);
-    if (value != (stepping == "b0" ? ID_VALUE_B0 : ID_VALUE))
-      error($sformatf("ID reads %08h on stepping %s", value, stepping == "" ? "release" : stepping));
+    if (value != (stepping == "b1" ? ID_VALUE_B1 : stepping == "b0" ? ID_VALUE_B0 : ID_VALUE))
+      error($sformatf("ID reads %08h on stepping %s", value, stepping_name()));
 
     // Unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
@@ -1463,6 +1671,15 @@ module sutton_rlx_tb;
       if (!seen_old || !seen_new)
         error("ROUND accesses did not reach both sides of the round end");
     end
+
+    // CLEAR at a known edge with one event on it
+    clear_after_core_reset();
+    run_init("INIT after the CLEAR in a core reset");
+    start_round();
+    clear_on_event(1);
+    end_round();
+    clear_on_event(0);
+    check_registers("after CLEAR at known edges");
   endtask
 
   // INIT AGAINST THE START TRANSFER
@@ -2127,11 +2344,13 @@ module sutton_rlx_tb;
       stepping = "";
     if (stepping == "b0")
       model.select_b0();
+    if (stepping == "b1")
+      model.select_b1();
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random32());
     $display("test %s seed %0d reg_clk phase %0.2f ns%s", test_name, seed, reg_phase_ns,
              stepping == "" ? "" : {" stepping ", stepping});
-    if (stepping != "" && stepping != "b0") begin
+    if (!(stepping inside {"", "b0", "b1"})) begin
       error($sformatf("unknown stepping %s", stepping));
       finish_run();
     end
