@@ -824,6 +824,36 @@ in the register block. For the chip it changes only these:
 - B0 carries 56 spare-cell groups (616 cells named ``spare_*``) for later metal-only changes.
   Such a change cannot add a register.
 
+Stepping B1
+-----------
+
+Stepping B1 ``sutton_rlx_b1`` (specification, Stepping B1) is B0's layout with a register change
+made from B0's spare cells by metal only. For the chip it changes only these:
+
+- The LEF, the outline, the pins and every cell and its place are B0's, and so release 1.0's:
+  the sign-off's frozen check against B0's final database holds ports, pins, pin order, outline,
+  the clock tree and the base layers (every cell in its place, fill too) and the M8, V8 and M9
+  straps. B1 needs new masks for M1 to M7 and V1 to V6 only, and none below M1 or above M7.
+- The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b1 views`` writes the same set
+  into ``build/views_b1/``. Against B0's and release 1.0's views the LEF and the scan chain list
+  are the same byte for byte, and the SDC views differ only in the register picked as the
+  reference pin of the port delays.
+- ``upd_vertex[250]`` is back to release 1.0's figures: B1 bypasses B0's hold buffer on it, so
+  its setup requirement falls by 25.3 to 28.4 ps at SS (12.5 to 13.0 ps at FF) and its hold
+  requirement rises by 24.4 to 27.6 ps (12.2 to 12.6 ps at FF), within 0.1 ps of release 1.0's.
+  The chip must time this pin again with B1's views.
+- ``round_start_valid`` and ``round_end_valid`` need up to 10.4 ps more setup at SS than in B0
+  (17.9 ps more than release 1.0), because the round control's ``end_without_start`` now also
+  reaches the register block. The round handshake group's input setup room is +176.7 ps at SS
+  and +355.8 ps at FF (B0 +187.0 and +361.6, release 1.0 +194.7 and +365.2). No other figure of
+  the port table moves by more than 1 ps from B0's.
+- Registers: ID reads 0x524C5803, and a CONTROL.CLEAR keeps the events of its own edge in
+  MISROUTED_COUNT, DROPPED_COUNT and STATUS bits 4 to 7 (interface note, Register port).
+  Software that clears the counters and then reads them sees the events of the CLEAR's edge,
+  where B0 lost them.
+- B1 takes 30 of B0's spare cells and frees B0's hold buffer as a spare buffer, so 587 spares
+  are left in 56 groups for a later change.
+
 Clocks and resets
 -----------------
 

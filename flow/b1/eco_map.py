@@ -244,9 +244,15 @@ def main():
         lines.append(f"  {{{gate['name']} {where['spare']} {{{' '.join(pins)}}}}}")
         report.append(f"{gate['name']:26} {gate['type']:6} {where['spare']:24} {where['place'][0]:8.2f} "
                       f"{where['place'][1]:8.2f} {where['farthest']:8.2f} {where['total']:8.2f}")
-    lines += ["}", "set patch_registers {"]
-    for instance, pin, net in data:
-        lines.append(f"  {{{{{instance}}} {pin} {{{NET_PREFIX}{net}}}}}")
+    # Data pins of registers are the changed points; other pins are loads that a gate takes over.
+    def is_register(instance):
+        return block.findInst(instance).findITerm("CLK") is not None
+
+    for label, wanted in (("patch_registers", True), ("eco_loads", False)):
+        lines.append(f"}}\nset {label} {{")
+        for instance, pin, net in data:
+            if is_register(instance) == wanted:
+                lines.append(f"  {{{{{instance}}} {pin} {{{NET_PREFIX}{net}}}}}")
     lines.append("}")
 
     # BYPASS
@@ -279,7 +285,7 @@ def main():
         listing.write(f"freed {buffer.getName()} BUF {tie}\n")
 
     used = collections.Counter(gate["type"] for gate in gates)
-    registers = [point for points in register_pins.values() for point in points]
+    registers = [centre(block.findInst(instance).getBBox()) for instance, _, _ in data if is_register(instance)]
     middle = (sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers))
     report += ["", f"Hold buffer {buffer.getName()} on {BYPASS_PORT} at ({place[0]:.2f}, {place[1]:.2f}) is freed, "
                f"its input on {tie} ({tie_distance:.2f} um)", "",
@@ -295,7 +301,9 @@ def main():
     report.append("(the freed hold buffer is counted among the BUF spares left)")
     (out / "eco_map.rpt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
-    print(f"ECO_MAP PASS {len(gates)} gates on spares, {len(data)} data pins, hold buffer {buffer.getName()} freed")
+    moved = sum(1 for instance, _, _ in data if is_register(instance))
+    print(f"ECO_MAP PASS {len(gates)} gates on spares, {moved} register data pins and {len(data) - moved} "
+          f"other loads moved, hold buffer {buffer.getName()} freed")
 
 
 main()

@@ -108,11 +108,11 @@ foreach gate $eco_gates {
     reconnect $iterm $net_name
   }
 }
-foreach entry $patch_registers {
+foreach entry [concat $patch_registers $eco_loads] {
   lassign $entry name pin net_name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco_b1: no register $name"
+    error "eco_b1: no cell $name"
   }
   reconnect [$inst findITerm $pin] $net_name
 }
@@ -139,8 +139,8 @@ $buffer setDoNotTouch 1
 foreach name [dict keys $tie_nets] {
   [$block findNet $name] setDoNotTouch 1
 }
-puts "eco_b1: [llength $eco_gates] spares taken, [llength $patch_registers] data pins moved,\
-  $bypass_buffer bypassed, [dict size $touched] nets changed, [dict size $tie_nets] tie nets among them"
+puts "eco_b1: [llength $eco_gates] spares taken, [llength $patch_registers] data pins and\
+  [llength $eco_loads] other loads moved, $bypass_buffer bypassed, [dict size $touched] nets changed, [dict size $tie_nets] tie nets among them"
 
 # PROOF
 # The patched netlist's next state must equal B1's synthesis before anything is routed.

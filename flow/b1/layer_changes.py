@@ -2,8 +2,9 @@
 
     $PYTHON_EXE flow/b1/layer_changes.py BEFORE.gds AFTER.gds LAYERS.lyp REPORT
 
-Compares the top cells' own shapes layer by layer, the top cells' instances (cell and
-placement), and the shapes of every cell that both files define. Prints LAYER_CHANGES PASS with
+Compares the top cells' own shapes layer by layer, the top cells' via instances by the cut
+layers they hold, the other instances (cells and macros, with their placement), and the shapes
+of every cell that both files define. Prints LAYER_CHANGES PASS with
 the changed layers, or FAIL when a file cannot be read or the base layers changed."""
 import collections
 import re
@@ -65,26 +66,44 @@ def main():
     maps = [layer_map(layout) for layout in layouts]
     keys = sorted(set(maps[0]) | set(maps[1]))
 
-    # TOP-LEVEL SHAPES
+    # INSTANCES
+    # The router's vias are instances of VIA_* cells in the top cell, counted on their layers.
+    def instances(top):
+        vias, cells = collections.Counter(), collections.Counter()
+        for instance in top.each_inst():
+            key = (instance.cell.name, str(instance.cplx_trans), instance.is_regular_array())
+            (vias if instance.cell.name.startswith("VIA_") else cells)[key] += 1
+        return vias, cells
+
+    (vias_before, placed_before), (vias_after, placed_after) = [instances(top) for top in tops]
+    instances_removed = sum((placed_before - placed_after).values())
+    instances_added = sum((placed_after - placed_before).values())
+
+    def via_layers(layout, layout_maps, name):
+        cell = layout.cell(name)
+        return [key for key, index in layout_maps.items() if not cell.shapes(index).is_empty()]
+
+    via_counts = collections.defaultdict(lambda: [0, 0, 0, 0])
+    for side, (layout, layout_maps, vias) in enumerate(((before, maps[0], vias_before), (after, maps[1], vias_after))):
+        for (name, _, _), count in vias.items():
+            for key in via_layers(layout, layout_maps, name):
+                via_counts[key][side] += count
+    for side, difference in ((2, vias_before - vias_after), (3, vias_after - vias_before)):
+        for (name, _, _), count in difference.items():
+            layout, layout_maps = (before, maps[0]) if side == 2 else (after, maps[1])
+            for key in via_layers(layout, layout_maps, name):
+                via_counts[key][side] += count
+
+    # TOP-LEVEL SHAPES, WITH THE VIAS ON THEIR LAYERS
     rows = []
     for key in keys:
         counts = []
         for layout_maps, top in zip(maps, tops):
             counts.append(shapes_of(top, layout_maps[key]) if key in layout_maps else collections.Counter())
-        removed = sum((counts[0] - counts[1]).values())
-        added = sum((counts[1] - counts[0]).values())
-        rows.append((key, names.get(key, "unnamed"), sum(counts[0].values()), sum(counts[1].values()), removed, added))
-
-    # INSTANCES
-    def instances(top):
-        found = collections.Counter()
-        for instance in top.each_inst():
-            found[(instance.cell.name, str(instance.cplx_trans), instance.is_regular_array())] += 1
-        return found
-
-    placed = [instances(top) for top in tops]
-    instances_removed = sum((placed[0] - placed[1]).values())
-    instances_added = sum((placed[1] - placed[0]).values())
+        removed = sum((counts[0] - counts[1]).values()) + via_counts[key][2]
+        added = sum((counts[1] - counts[0]).values()) + via_counts[key][3]
+        rows.append((key, names.get(key, "unnamed"), sum(counts[0].values()) + via_counts[key][0],
+                     sum(counts[1].values()) + via_counts[key][1], removed, added))
 
     # CELL DEFINITIONS
     changed_cells = []
@@ -104,8 +123,9 @@ def main():
              f"{'layer':>8} {'name':18} {'before':>9} {'after':>9} {'removed':>8} {'added':>8}"]
     for key, name, count_before, count_after, removed, added in rows:
         lines.append(f"{key[0]:>4}/{key[1]:<3} {name:18} {count_before:9d} {count_after:9d} {removed:8d} {added:8d}")
-    lines += ["", f"Top-level instances: {sum(placed[0].values())} before, {sum(placed[1].values())} after, "
-              f"{instances_removed} removed, {instances_added} added or moved",
+    lines += ["", "Shapes count the top cell's own polygons and its via instances on each layer they hold.",
+              f"Cells and macros placed in the top cell: {sum(placed_before.values())} before, "
+              f"{sum(placed_after.values())} after, {instances_removed} removed, {instances_added} added or moved",
               f"Cell definitions that differ: {len(changed_cells)}"] + [f"  {entry}" for entry in changed_cells[:20]]
     masks = sorted({name.split()[0] for _, name, _, _, removed, added in changed if name.split()[1] == "drawing"})
     lines += ["", f"Layers with changed shapes: {', '.join(row[1] for row in changed) or 'none'}",
@@ -116,7 +136,7 @@ def main():
         fail(f"base layers or cells changed: {len(base)} base layers, {instances_removed + instances_added} "
              f"instances, {len(changed_cells)} cell definitions")
     print(f"LAYER_CHANGES PASS {len(changed)} layers changed, masks {', '.join(masks) or 'none'}; "
-          f"no instance or cell changed")
+          f"no placed cell or cell definition changed")
 
 
 main()
