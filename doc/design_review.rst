@@ -350,7 +350,7 @@ check's rules. Each row is covered by a test or run recorded in ``runs/b1-1.rst`
      - The spare inventory faults any spare whose input is off its tie or whose output is
        connected, and the bypassed hold buffer is not named ``spare_*``.
      - medium
-     - The stage's list of spares (``spares_used.txt``) names the 29 spares it took and the
+     - The stage's list of spares (``spares_used.txt``) names the 30 spares it took and the
        freed buffer. The inventory checks those as used or freed and every other spare as
        spare, and reports what is left by type near the register block.
      - ``make GRADE=b1 spare-inventory``, and fault ``spare_unlisted`` (a used spare missing

@@ -258,3 +258,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,682
      - release-1.3.rst
+   * - b1-1 (stepping B1)
+     - dcdf018
+     - metal-only change of B0's GDS from its spare cells, signed off
+     - +10.1 (sign-off +10.1)
+     - 0
+     - +6.1 (sign-off +6.1)
+     - 0
+     - 0
+     - 8,682
+     - b1-1.rst

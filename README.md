@@ -11,8 +11,9 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 **Status: release 1.0 (1.0 GHz), release 1.1 (the 1.1 GHz grade `sutton_rlx_1100`), release
 1.2 (the low-power derivative `sutton_rlx_lp`, 76.78 mW on the workload against 98.70 mW) and
 release 1.3 (stepping B0 `sutton_rlx_b0`, saturating event counters patched into release 1.0's
-layout by an ECO), each signed off by the `signoff` command; one own target open in each, the
-RC fit's spread.** Release 1.0 is the layout of flow variant
+layout by an ECO) and release 1.4 (stepping B1 `sutton_rlx_b1`, CLEAR keeping its edge's events,
+made from B0's spare cells by metal only), each signed off by the `signoff` command; one own
+target open in each, the RC fit's spread.** Release 1.0 is the layout of flow variant
 `eco` (route-3 with its ECO, built by the flow of commit af9f4aa from the RTL with the
 three-entry pending buffer). It gave `SIGNOFF PASS` in whole sign-off run 9 (29 checks passed,
 figures recorded) and in the release run (30 checks, the record compared), with version 1.6d of
@@ -26,10 +27,11 @@ The 1.1 GHz grade runs the same RTL, synthesized netlist, floorplan, SRAMs, cloc
 scan at a 909 ps core clock, built by `make GRADE=1100` into flow variants of its own. The
 low-power derivative gates each SRAM's read and write clocks per access, from RTL and a flow
 variant of its own (`make GRADE=lp`). Stepping B0 is release 1.0's routed layout with its
-register block changed by a functional ECO and spare cells added (`make GRADE=b0`). Their
-sections below give their verdicts, figures and open items; the figures of release 1.3 come
-from B0's sign-off run 2 at ac03e00's flow and were made again by the clean-clone rebuild of
-a3d887a.
+register block changed by a functional ECO and spare cells added (`make GRADE=b0`). Stepping B1
+is B0's layout changed in metal only, from B0's spare cells (`make GRADE=b1`). Their sections
+below give their verdicts, figures and open items; the figures of release 1.3 come from B0's
+sign-off run 2 at ac03e00's flow and were made again by the clean-clone rebuild of a3d887a, and
+those of release 1.4 from B1's sign-off run 2 at dcdf018's flow.
 
 The RTL is frozen with a three-entry pending buffer (design review row B1). Its synthesis gives
 59,930 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst, and the
@@ -286,11 +288,65 @@ but the Makefile, which prints the same commands for every stage of each (`make 
 adds files of its own (`rtl_b0/`, `flow/b0/`, `design_b0.json`, `signoff/sutton_rlx_b0*.toml`)
 and branches of the Makefile.
 
+## Stepping B1 (sutton_rlx_b1)
+
+Stepping B1 makes CONTROL.CLEAR keep the events of its own edge: MISROUTED_COUNT and
+DROPPED_COUNT load that edge's sum (0 to 8) and STATUS bits 4 to 7 that edge's events, where B0
+loads 0. ID reads 0x524C5803 (specification, Stepping B1; design review rows F1 to F3). It is a
+metal-only change of B0's final layout: `make GRADE=b1 eco` synthesizes B1's RTL with the
+release's settings, `flow/b1/eco_map.py` puts the 30 gates of the ECO netlist
+`flow/b1/clear_keeps_events.eco` on B0's nearest free spare cells, and the stage
+`flow/b1/eco_stage.tcl` connects them, bypasses B0's hold buffer on `upd_vertex[250]`, proves the
+patched netlist against B1's synthesis, routes the 81 changed nets and extracts. No cell is
+added, removed, resized or moved.
+
+**Verdict: `SIGNOFF PASS sutton_rlx_b1: 30 passed; not applicable: antenna, rebuilt, levels, record`** in B1's whole sign-off run 2, with `[frozen]` against B0's final
+database (runs/b1-1.rst, picture runs/route-b1.png). Figures from that run and from `make
+GRADE=b1 -k checks` on the same layout, flow of commit dcdf018:
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup at SS | no violation | +10.1 ps, grant loop (B0 +10.1, release 1.0 +10.5) | B1 sign-off run 2 |
+| Hold at FF | no violation | +6.1 ps, `upd_vertex[250]` without its hold buffer (B0 +6.0, release 1.0 +6.1) | B1 sign-off run 2 |
+| Changed data pins, setup SS / hold FF | no violation | +172.7 / +40.1 ps over the 13 pins | `make GRADE=b1 cone-slack` |
+| Frozen: ports, pins, pin order, outline, clock tree, base layers, M8, V8, M9 | unchanged | passed; 0 cells added, 0 removed, 0 resized, 0 moved, 84 nets rerouted (81 in the patch) | B1 sign-off run 2 |
+| Equivalence with B1's synthesis, RTL check with B1's RTL | pass | pass | B1 sign-off run 2 |
+| Skew, insertion delay | 80 ps, 350 ps | 48.4 ps, 309.2 ps | `make GRADE=b1 check-clock` |
+| SLVT share | at most 25% | 0.99% of 61,195 cells | `make GRADE=b1 check-cells` |
+| Idle standard-cell power | at most 15% | 2.89% | `make GRADE=b1 idle-power` |
+| IR drop | at most 3% | 1.34% | B1 sign-off run 2 |
+| Scan shift | the same chains | 16 chains, longest 672 | `make GRADE=b1 scan-shift` |
+| Four-state reset | pass | pass | `make GRADE=b1 xcheck` |
+| Margin table | within 35 ps | 34.9 ps | `make GRADE=b1 margin-table` |
+| Power on the workload | reported | 98.708 mW (B0 98.708) | B1 sign-off run 2 |
+| Bench | 4.5, 8, 10 | 4.978, 8, 8 | B1 sign-off run 2 |
+| Mutants, coverage | 85% and 70%, 90% | 28 of 30, 20 of 20; 99.79% lines, 98.60% branches | B1 sign-off run 2 |
+| CLEAR unit bench | every mutant caught | pass; 22 of 22 mutants caught | `make regs-unit-b1`, `make regs-unit-b1-mutants` |
+| Spares | the used ones as listed | 30 used, B0's hold buffer freed, 587 left (0.97%) | `make GRADE=b1 spare-inventory` |
+| Masks | metal only, M8 and up unchanged | M1 to M7 and V1 to V6; no placed cell or cell definition changed | `make GRADE=b1 b1-layers` |
+| RC fit spread | 90% within 15% | 71.9% (missed, as on releases 1.0 to 1.3) | `make GRADE=b1 rc-fit` |
+
+Open in B1: the RC fit's spread, as on releases 1.0 to 1.3, and the shared items of release 1.0
+(DRC sampling, the SRAM's typical view, the views' missing derates). `make GRADE=b1 views` builds
+the same set of views into `build/views_b1/`: the LEF equals B0's and release 1.0's, and
+`upd_vertex[250]`'s figures are back to release 1.0's (doc/integration.rst).
+
+## Release 1.4
+
+Release 1.4 is stepping B1's layout above: flow variant `eco_b1`, built by `make GRADE=b1
+signoff` from B0's final database (release 1.3, which it builds first), B1's RTL and the stage
+of `flow/b1/` of commit dcdf018. Its verdict is that of B1's sign-off run 2. Releases 1.0 to
+1.3 keep building as released: every file that their layout builds read has an empty `git diff`
+since their release commits, and `make -n -B` prints the same commands for every stage of each, at a3d887a
+and at dcdf018 (runs/release-1.4.rst). On a new machine, `make GRADE=b1 eco` at dcdf018 built
+release 1.0's and B0's databases again byte for byte. B1 only adds files of its own (`rtl_b1/`,
+`flow/b1/`, `design_b1.json`, `signoff/sutton_rlx_b1*.toml`) and branches of the Makefile.
+
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the grade's SDC check, the derivative's source check and trace comparison, `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make ci` | The test command: the grade's SDC check, the derivative's source check and trace comparison, the steppings' source checks and the register block's unit bench for B0 and B1 with their mutants, `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
 | `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout) |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
@@ -303,9 +359,11 @@ and branches of the Makefile.
 | `make GRADE=lp ...` | The same targets for the low-power derivative: its own synthesis of `design_lp.json`'s RTL and the flow variants `base_lp` and `eco_lp` (`flow/lp/`), with `constraints/*_lp.sdc` and `signoff/sutton_rlx_lp.toml`; `views` into `build/views_lp/`; `checks` adds `lp-sources` and `trace-compare` |
 | `make lp-sources`, `make lp-rtl` | Checks that the derivative's copies of released RTL files equal the released files with `rtl_lp/*.patch` applied, and its SDC of each mode the release's (part of `make ci`); `lp-rtl` writes the copies again |
 | `make trace-compare` | Runs the bench's twelve runs on the derivative and on release 1.0 and compares the port traces where the data is qualified (part of `make ci`) |
+| `make GRADE=b0 ...`, `make GRADE=b1 ...` | The same targets for the steppings: B0's ECO on release 1.0's final database (`flow/b0/`), B1's metal-only change on B0's (`flow/b1/`: `b1-patch` maps the ECO netlist, `b1-terms` lists the nets it names, `b1-layers` compares the GDS layer by layer, `b1-picture` draws the used spares and changed nets); `checks` adds the register block's unit bench, the spare inventory and the changed pins' slack |
+| `make b0-sources`, `make b1-sources` | Check that the steppings' register blocks equal the released file with `rtl_b0/*.patch`, and B0's with `rtl_b1/*.patch` (part of `make ci`) |
 | `make power-split`, `make tree-power` | Release 1.0's sign-off power by SRAM pin and unit, with each bank's accesses; the workload's power on a post-tree database (`TREE_DB`) |
 
-`make signoff`, `make GRADE=1100 signoff` and `make GRADE=lp signoff` exit with status 2, from the RC fit, whose spread target is open. The release
+`make signoff` exits with status 2 at every level (`GRADE` empty, `1100`, `lp`, `b0` and `b1`), from the RC fit, whose spread target is open. The release
 run from a clean clone of db5c237 is recorded in runs/rebuild-2.rst. An earlier clean-clone rebuild, of
 route-2 at commit 3be0dda, is runs/rebuild-1.rst.
 
@@ -323,10 +381,11 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 | `rtl/` | SystemVerilog, one module per file, top `sutton_rlx` |
 | `rtl_lp/` | The low-power derivative's SRAM wrapper, and its copies of the bank and top written from the released files and a patch |
 | `rtl_b0/` | Stepping B0's register block, written from the released file and a patch |
-| `tb/` | Top-level testbench, SRAM model, B0's register block unit testbench |
+| `rtl_b1/` | Stepping B1's register block, written from B0's and a patch |
+| `tb/` | Top-level testbench, SRAM model, the register block's unit testbench for B0 and B1 |
 | `model/` | Transaction-level reference model, Murphi models |
 | `constraints/` | `func.sdc` and `shift.sdc`; the grade's `func_1100.sdc` and `shift_1100.sdc`, written from them by `grade.py`; the derivative's `func_lp.sdc` and `shift_lp.sdc` |
-| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/`; B0's synthesis settings, change finder, ECO stage and spare cells in `flow/b0/` |
+| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/`; B0's synthesis settings, change finder, ECO stage and spare cells in `flow/b0/`; B1's ECO netlist, term finder, spare mapper, proof, stage and layer comparison in `flow/b1/` |
 | `scripts/` | The project's own checks and reports (leakage, path causes, power split, tree power, trace comparison) |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, design review |
@@ -388,3 +447,9 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   bank 0), which suggests a race between a gated macro clock and the registers feeding the
   macro in a zero-delay run. The cause was not traced. The kept tree and the sign-off's own
   gate-level runs pass (runs/lp-1.rst).
+- Stepping B1 only: STATUS bit 7's new term (INIT ignored at CLEAR's edge) cannot be reached
+  from the ports, because `init_ignored` follows a CONTROL access by one edge; it is checked by
+  the register block's unit bench alone. The top bench's CLEAR cases ran with one seed. The
+  layer comparison (`make GRADE=b1 b1-layers`) counts shapes and vias, not merged mask
+  geometry. B1's RC fit reads +2.79% on average and 71.9% of 5,459 nets within 15%
+  (runs/b1-1.rst).
