@@ -35,6 +35,44 @@ moved, 84 nets rerouted (``b1-1.rst``). ``make GRADE=b1 -k checks`` on the same 
 minutes, beside it) gave the own-check lines of ``b1-1.rst`` again, the RC fit's miss among
 them.
 
+Release run
+-----------
+
+``signoff run signoff/sutton_rlx_b1.toml --release -j 6 --out build/signoff/release_b1``
+(version 1.6d) on B1's layout in the build folder of the release commit de0f6b8, once, 26.4
+minutes at 6 jobs. That machine was then replaced; the clean-clone rebuild below ran on its
+successor::
+
+    PASS  frozen       9 of 9 items passed, 131 s
+    PASS  electrical   13 of 13 items passed, 138 s
+    PASS  slack        36 of 36 items passed, 140 s
+    PASS  lvs          7 of 7 items passed, 211 s
+    PASS  power        4 of 4 items passed, 477 s
+    PASS  routing      6 of 6 items passed, 697 s
+    PASS  clocks       16 of 16 items passed, 785 s
+    PASS  ir           2 of 2 items passed, 838 s
+    PASS  gatesim      24 of 24 items passed, 956 s
+    PASS  drc          3 of 3 items passed, 1010 s
+    PASS  mutants      2 of 2 items passed, 1056 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 519 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_sustained_updates_per_cycle=4.978 bench_peak_updates_per_cycle=8
+      bench_ingress_to_write_cycles=8 synth_cells=60008 die_area_um2=25860 core_area_um2=24489
+      cell_area_um2=8681.7 wire_length_um=4.1583e+05 power_mw=98.708 period_ns=1
+      setup_slack_ns=0.010085 hold_slack_ns=0.006123 timed_endpoints=53833 exceptions=9
+      excepted_endpoints=21000 max_delays_ns=1
+    SIGNOFF PASS sutton_rlx_b1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The other checks passed as in sign-off run 2 (lock, placement, size, structure, grid, design,
+macros, parasitics, corners, crossings, equiv, rtl, bench, coverage, exceptions, constrained,
+sdc). ``[frozen]`` gave run 2's figures: 0 cells added, 0 removed, 0 resized, 0 moved, 84 nets
+rerouted, every item (ports, pins, pin order, outline, clock tree, base layers, M8, V8, M9) 0
+changes. The record was compared with B1's rows of ``signoff.csv`` (18 items). The notes are
+those of run 2, among them: the DRC deck ran on 58 of the die's 289 windows, and 39,041 markers
+lie in 16 rules that stock blocks break too and are not judged; power and IR take the SRAM's
+power from its Liberty and the configuration; survivors 17 and 18 of the mutants.
+
 Releases 1.0 to 1.3 beside B1
 -----------------------------
 
@@ -46,7 +84,8 @@ and three own checks' scripts (``scripts/layout_picture.py``, ``scripts/regs_uni
 
 - Releases 1.0 and 1.3 were rebuilt byte for byte at dcdf018 (above): release 1.0's
   databases at every stage and B0's final database and netlist.
-- ``git diff --stat`` from each release commit to dcdf018, over every file that its layout
+- ``git diff --stat`` from each release commit to dcdf018 (and to de0f6b8, which changes only
+  records and documents), over every file that its layout
   build reads, prints nothing: release 1.0 (db5c237; ``rtl/``, ``design.json``,
   ``constraints/func.sdc`` and ``shift.sdc``, ``flow/config.mk``, ``flow/tech.py``,
   ``flow/layer_rc.tcl``, ``flow/setup_margins.mk``, the 19 files of ``flow/scripts/`` that
@@ -59,11 +98,11 @@ and three own checks' scripts (``scripts/layout_picture.py``, ``scripts/regs_uni
   ``flow/setup_margins.mk``, ``flow/scripts/``, ``signoff/sutton_rlx_lp.toml`` and its limits);
   release 1.3 (a3d887a; release 1.0's files, ``rtl_b0/``, ``flow/b0/``, ``design_b0.json``,
   ``signoff/sutton_rlx_b0.toml`` and its limits, ``constraints/``).
-- ``make -n -B`` prints the same commands for every stage of each release in a tree of a3d887a
-  and one of dcdf018, both reading one stand-in build folder (empty files named as the
-  results, so that every rule is printed) and with each tree's path replaced: ``synth``,
-  ``floorplan``, ``place``, ``cts``, ``route``, ``final``, ``eco-layout`` and ``eco`` of release
-  1.0, the grade (``GRADE=1100``) and the derivative (``GRADE=lp``), and ``synth``, ``final``,
-  ``eco-layout``, ``eco`` and ``b0-patch`` of B0 (``GRADE=b0``): 29 of 29 the same, no error
-  line. a3d887a's Makefile printed the same commands as those of the earlier releases' commits
-  (``release-1.3.rst``).
+- ``make -n -B`` prints the same commands for every stage of each release in a tree of a3d887a and
+  one of dcdf018, and again with one of the release commit de0f6b8, each pair reading one stand-in
+  build folder (empty files named as the results, so that every rule is printed) and with each
+  tree's path replaced: ``synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``final``,
+  ``eco-layout`` and ``eco`` of release 1.0, the grade (``GRADE=1100``) and the derivative
+  (``GRADE=lp``), and ``synth``, ``final``, ``eco-layout``, ``eco`` and ``b0-patch`` of B0
+  (``GRADE=b0``): 29 of 29 the same, no error line. a3d887a's Makefile printed the same commands as
+  those of the earlier releases' commits (``release-1.3.rst``).
