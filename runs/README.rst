@@ -268,3 +268,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,682
      - b1-1.rst
+   * - rebuild-6 (release 1.4)
+     - de0f6b8
+     - metal-only change of B0's GDS, signed off, from a clean clone
+     - +10.1 (sign-off +10.1)
+     - 0
+     - +6.1 (sign-off +6.1)
+     - 0
+     - 0
+     - 8,682
+     - release-1.4.rst

@@ -31,7 +31,8 @@ register block changed by a functional ECO and spare cells added (`make GRADE=b0
 is B0's layout changed in metal only, from B0's spare cells (`make GRADE=b1`). Their sections
 below give their verdicts, figures and open items; the figures of release 1.3 come from B0's
 sign-off run 2 at ac03e00's flow and were made again by the clean-clone rebuild of a3d887a, and
-those of release 1.4 from B1's sign-off run 2 at dcdf018's flow.
+those of release 1.4 from B1's sign-off run 2 at dcdf018's flow and were made again by the
+clean-clone rebuild of de0f6b8.
 
 The RTL is frozen with a three-entry pending buffer (design review row B1). Its synthesis gives
 59,930 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (runs/synth-1.rst, and the
@@ -335,12 +336,24 @@ the same set of views into `build/views_b1/`: the LEF equals B0's and release 1.
 
 Release 1.4 is stepping B1's layout above: flow variant `eco_b1`, built by `make GRADE=b1
 signoff` from B0's final database (release 1.3, which it builds first), B1's RTL and the stage
-of `flow/b1/` of commit dcdf018. Its verdict is that of B1's sign-off run 2. Releases 1.0 to
-1.3 keep building as released: every file that their layout builds read has an empty `git diff`
-since their release commits, and `make -n -B` prints the same commands for every stage of each, at a3d887a
-and at dcdf018 (runs/release-1.4.rst). On a new machine, `make GRADE=b1 eco` at dcdf018 built
-release 1.0's and B0's databases again byte for byte. B1 only adds files of its own (`rtl_b1/`,
-`flow/b1/`, `design_b1.json`, `signoff/sutton_rlx_b1*.toml`) and branches of the Makefile.
+of `flow/b1/` of commit dcdf018. Its verdict is that of B1's sign-off run 2. The release commit
+is de0f6b8. `signoff run signoff/sutton_rlx_b1.toml --release` on B1's layout printed `SIGNOFF
+PASS sutton_rlx_b1: 31 passed; not applicable: antenna, rebuilt, levels`, with the record of 18
+items compared and `[frozen]` at the figures of run 2 (runs/release-1.4.rst). A clean clone of
+de0f6b8 rebuilt it on a new machine (runs/release-1.4.rst): `make GRADE=b1 signoff` took 154.2
+minutes (exit status 2 from the RC fit), with release 1.0's flow and ECO and B0's ECO inside it,
+and gave release 1.0's databases stage by stage and B0's and B1's final databases and netlists
+byte for byte, `SIGNOFF PASS` with the record compared, the same frozen figures and the
+own-check figures above; `make GRADE=b1 views` took 11.4 minutes. Its LEF, scan chain list and
+view SDC equal B0's and release 1.0's byte for byte, and `upd_vertex[250]`'s Liberty figures are
+within 0.06 ps of release 1.0's. A clean clone of de0f6b8 passed `.ci/run` (rc 0) in 1,071 s,
+with CI=true and an empty HOME.
+
+Releases 1.0 to 1.3 keep building as released: every file that their layout builds read has an
+empty `git diff` since their release commits, and `make -n -B` prints the same commands for
+every stage of each, at a3d887a, at dcdf018 and at de0f6b8 (runs/release-1.4.rst). B1 only adds
+files of its own (`rtl_b1/`, `flow/b1/`, `design_b1.json`, `signoff/sutton_rlx_b1*.toml`) and
+branches of the Makefile.
 
 ## Using it
 
