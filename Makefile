@@ -97,7 +97,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 dont_use = $$(sed -n 's/^$(1) = //p' $(TECH_DIR)/tech.mk)
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: tech synth floorplan place cts route final eco eco-layout views signoff model bench early \
+.PHONY: tech synth floorplan place cts route final eco eco-layout views signoff model bench bench-b1 early \
 	check-floorplan congestion grade-sdc ci clean-flow
 
 # TECHNOLOGY SET-UP
@@ -396,6 +396,10 @@ congestion:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench$(GRADE)
 
+# The top-level bench on stepping B1's RTL, the stepping that ships
+bench-b1:
+	signoff run signoff/sutton_rlx_b1.toml --only lock,design,bench --out build/signoff/bench_b1
+
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
@@ -514,7 +518,7 @@ trace-compare:
 	scripts/trace_compare
 
 ci: grade-sdc lp-sources trace-compare b0-sources regs-unit regs-unit-mutants b1-sources regs-unit-b1 \
-	regs-unit-b1-mutants bench place early check-floorplan
+	regs-unit-b1-mutants bench bench-b1 place early check-floorplan
 
 # POWER SPLIT
 # Release 1.0's sign-off power by SRAM pin, unit and register group, with each bank's accesses
@@ -553,7 +557,7 @@ TYPICAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 xcheck:
 	DESIGN_JSON=$(DESIGN_JSON) scripts/xcheck.sh
 
-SYNTH_NETLIST ?= $(if $(filter b0,$(GRADE)),$(B0_SYNTH),$(RESULTS))/1_2_yosys.v
+SYNTH_NETLIST ?= $(or $(B1_SYNTH),$(B0_SYNTH),$(RESULTS))/1_2_yosys.v
 
 xcheck-netlist:
 	scripts/xcheck.sh $(SYNTH_NETLIST)

@@ -1,4 +1,5 @@
-# Written by scripts/margin_table --write: setup slack at each stage less signed-off
-# slack, over the worst endpoints at sign-off, rounded up to 5 ps.
+# Written by scripts/margin_table --write from route-1100 (release 1.1): setup slack at each stage
+# less signed-off slack, over the worst endpoints at sign-off, rounded up to 5 ps. Frozen:
+# later runs are checked against it.
 SETUP_MARGIN_PLACE_PS = 105
 SETUP_MARGIN_CTS_PS = 75
