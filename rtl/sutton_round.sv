@@ -58,6 +58,8 @@ module sutton_round (
   assign in_init = phase == INIT;
 
   // HANDSHAKE EVENTS
+  // An end in IDLE is answered only while no start is offered. In the first IDLE cycle after a
+  // core reset round_start_ready is still low, and the end must not overtake a waiting start.
   logic start_taken;
   logic end_pending;
   logic idle_end;
@@ -66,7 +68,7 @@ module sutton_round (
 
   assign start_taken = round_start_valid & round_start_ready;
   assign end_pending = round_end_valid & ~round_end_ready;
-  assign idle_end = in_idle & end_pending & ~start_taken;
+  assign idle_end = in_idle & end_pending & ~round_start_valid;
   assign init_taken = init_request & in_idle & ~start_taken;
   assign init_last = in_init & (&init_word);
 

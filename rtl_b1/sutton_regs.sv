@@ -50,12 +50,28 @@ module sutton_regs (
     .data_out (request_sync)
   );
 
+  // ACCESS HOLD-OFF
+  // At power-up the front end's request level and fields are unknown until its own reset acts,
+  // up to three reg_clk cycles in, which can be after the core's reset has ended. The core
+  // therefore serves no request for 63 clk cycles after its reset.
+  logic [5:0] holdoff_count;
+  logic       holdoff;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      holdoff_count <= '1;
+    else if (holdoff)
+      holdoff_count <= holdoff_count - 6'd1;
+  end
+
+  assign holdoff = |holdoff_count;
+
   // ACCESS STROBE
-  // A request that arrives during a core reset waits, and is served after it.
+  // A request that arrives during a core reset or its hold-off waits, and is served after it.
   logic access;
   logic write_access;
 
-  assign access = request_sync & ~acknowledge_level & ~reset;
+  assign access = request_sync & ~acknowledge_level & ~reset & ~holdoff;
   assign write_access = access & request_write;
 
   // ACKNOWLEDGE LEVEL

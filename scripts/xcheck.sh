@@ -18,6 +18,15 @@ else
 fi
 models=(tb/sutton_tb_pkg.sv tb/fakeregfile_128x64.sv)
 
+# EXPECTED IDENTIFIER
+# The stepping is read from the register block's source: its folder in the RTL file list, or
+# the flow variant that synthesized the netlist.
+case "${design[*]}" in
+  *rtl_b1/*|*/base_b1/*) identifier=524C5803 ;;
+  *rtl_b0/*|*/base_b0/*) identifier=524C5802 ;;
+  *) identifier=524C5801 ;;
+esac
+
 iverilog -g2012 -s xcheck_tb -o "$out/xcheck.vvp" \
   "${models[@]}" "${design[@]}" scripts/xcheck_tb.sv \
   "$out/cells.v" 2> "$out/compile.log" || {
@@ -25,5 +34,5 @@ iverilog -g2012 -s xcheck_tb -o "$out/xcheck.vvp" \
     echo "XCHECK FAIL: compile"
     exit 1
   }
-vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
+vvp -n "$out/xcheck.vvp" +identifier=$identifier | tee "$out/run.log"
 grep -qx "XCHECK PASS" "$out/run.log"

@@ -14,6 +14,7 @@ module sutton_regs_b0_tb #(
   localparam logic [31:0] LIMIT = 32'hFFFF_FFFF;
   localparam int SATURATED_BIT = 9;
   localparam int ACCESS_TIMEOUT = 20;       // clk cycles to an acknowledge edge
+  localparam int HOLDOFF_CYCLES = 63;       // clk cycles without an access after a core reset
   localparam longint WATCHDOG_CYCLES = 200000;
 
   // CLOCK AND DUT
@@ -98,6 +99,9 @@ module sutton_regs_b0_tb #(
   logic [11:0] model_changed;
   logic [31:0] before_status;
   logic [11:0] before_changed;
+  int          holdoff_left;                // edges still without an access
+  logic        access_blocked;              // latest edge in a core reset or its hold-off
+  longint      first_service_cycle;         // first edge that may serve a request
 
   function automatic logic [31:0] saturate(input logic [31:0] count, input logic [3:0] sum);
     logic [32:0] total;
@@ -122,6 +126,13 @@ module sutton_regs_b0_tb #(
     before_status = status_of(model_misrouted, model_dropped) |
                     {23'd0, model_init_needed, model_flags, 4'd0};
     before_changed = model_changed;
+    access_blocked = reset || holdoff_left != 0;
+    if (reset) begin
+      holdoff_left = HOLDOFF_CYCLES;
+      first_service_cycle = cycle + 2 + HOLDOFF_CYCLES;
+    end else if (holdoff_left != 0) begin
+      holdoff_left--;
+    end
     if (reset) begin
       model_misrouted = '0;
       model_dropped = '0;
@@ -149,8 +160,8 @@ module sutton_regs_b0_tb #(
   end
 
   // ACCESS MONITOR
-  // The edge at which acknowledge_level rises is the access edge. Its read data must be the
-  // register as it was before that edge.
+  // The edge at which acknowledge_level rises is the access edge. It must lie outside a core
+  // reset and its hold-off, and its read data must be the register as it was before that edge.
   logic        acknowledge_seen;
   longint      access_cycle;
   logic [31:0] expected_data;
@@ -159,6 +170,9 @@ module sutton_regs_b0_tb #(
     string kind;
     if (acknowledge_level && !acknowledge_seen) begin
       access_cycle = cycle;
+      if (access_blocked)
+        fail($sformatf("access at edge %0d inside a core reset or its hold-off, first allowed edge %0d",
+                       cycle, first_service_cycle));
       kind = "read";
       if (request_write) begin
         kind = "write";
@@ -207,7 +221,10 @@ module sutton_regs_b0_tb #(
 
   // HANDSHAKE
   // The request rises just after the next edge, so that its access edge is the third edge
-  // after that one.
+  // after that one, or the first edge after a hold-off that it meets. Edges in a core reset or
+  // a hold-off do not count against the timeout.
+  longint request_cycle;                    // edge of the latest request, as the monitor counts
+
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] result);
     int waited;
@@ -216,13 +233,16 @@ module sutton_regs_b0_tb #(
     request_address <= address;
     request_data <= data;
     request_level <= 1'b1;
-    waited = 0;
-    do begin
+    @(negedge clk);
+    request_cycle = cycle;
+    waited = 1;
+    while (!acknowledge_level) begin
       @(negedge clk);
-      waited++;
+      if (!access_blocked)
+        waited++;
       if (waited > ACCESS_TIMEOUT)
         fail($sformatf("no acknowledge for address 0x%04h", address));
-    end while (!acknowledge_level);
+    end
     result = read_data;
     @(posedge clk);
     request_level <= 1'b0;
@@ -710,8 +730,9 @@ module sutton_regs_b0_tb #(
     expect_read(STATUS_ADDRESS, 32'h0000_0100, "STATUS after a core reset with both inputs held");
   endtask
 
-  // A CLEAR raised in a core reset waits and acts at the first edge after it, together with a
-  // round end request held through the reset.
+  // A CLEAR raised in a core reset waits out the reset and the hold-off after it. A round end
+  // held through the reset and a dropped update after it are events before the CLEAR's edge and
+  // are cleared. A second end without start is placed on the CLEAR's edge and is kept.
   task automatic clear_after_reset();
     logic [31:0] ignored;
     edge_events on_edge;
@@ -726,14 +747,27 @@ module sutton_regs_b0_tb #(
         end_without_start <= 1'b1;
         repeat (8) @(posedge clk);
         reset <= 1'b0;
+        set_lanes(0, 1);
         @(posedge clk);
+        end_without_start <= 1'b0;
+        set_lanes(0, 0);
+
+        // End without start sampled at the first edge after the hold-off
+        @(negedge clk);
+        while (cycle < first_service_cycle - 1)
+          @(negedge clk);
+        end_without_start <= 1'b1;
+        @(negedge clk);
         end_without_start <= 1'b0;
       end
     join
+    if (access_cycle != first_service_cycle)
+      fail($sformatf("CLEAR raised in a core reset acted at edge %0d, first edge after the hold-off %0d",
+                     access_cycle, first_service_cycle));
     if (cleared !== on_edge)
       fail($sformatf("CLEAR after a core reset at edge %0d met events 0x%03h, expected 0x%03h",
                      access_cycle, cleared, on_edge));
-    expect_after_clear('0, '0, 4'b0100, "CLEAR at the first edge after a core reset");
+    expect_after_clear('0, '0, 4'b0100, "CLEAR at the first edge after the hold-off");
   endtask
 
   // CHANGED_COUNT keeps counting through a CLEAR.
@@ -761,9 +795,45 @@ module sutton_regs_b0_tb #(
     expect_read(CHANGED_COUNT_ADDRESS, start + 32'd24, "CHANGED_COUNT across a CLEAR");
   endtask
 
+  // HOLD-OFF AFTER A CORE RESET
+  // A request raised in a core reset or in the hold-off after it waits, and acts at the first
+  // edge after the hold-off. The delay of a request without a reset is measured first, and the
+  // last three raise points put that edge one before, at and one after the end of the hold-off.
+  task automatic access_after_reset();
+    int raise_offsets [6] = '{2, 10, 40, 64, 65, 66};
+    logic [31:0] result;
+    longint delay;
+    longint expected;
+    read(ID_ADDRESS, result);
+    delay = access_cycle - request_cycle;
+    foreach (raise_offsets[i]) begin
+      fork
+        begin
+          @(posedge clk);
+          reset <= 1'b1;
+          repeat (4) @(posedge clk);
+          reset <= 1'b0;
+        end
+        begin
+          repeat (raise_offsets[i]) @(posedge clk);
+          read(ID_ADDRESS, result);
+        end
+      join
+      expected = request_cycle + delay > first_service_cycle ? request_cycle + delay : first_service_cycle;
+      if (access_cycle != expected)
+        fail($sformatf("read raised at edge %0d acted at edge %0d, expected %0d (first edge after the hold-off %0d)",
+                       request_cycle, access_cycle, expected, first_service_cycle));
+      if (result !== IDENTIFIER)
+        fail($sformatf("ID read after a core reset returned 0x%08h", result));
+      settle();
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     cycle = 0;
+    holdoff_left = 0;
+    first_service_cycle = 0;
     misrouted_limit_cycle = -1;
     dropped_limit_cycle = -1;
     model_misrouted = '0;
@@ -820,6 +890,7 @@ module sutton_regs_b0_tb #(
       full_rate(events, 9 - events);
 
     saturated_flag();
+    access_after_reset();
 
     for (int counter = 0; counter < 2; counter++) begin
       read_at_limit(counter == 1);

@@ -13,6 +13,7 @@ module sutton_rlx_tb;
   localparam int TRANSFER_CYCLES = 64;      // clk cycles of a register access and its release
   localparam int ROUND_STEPS = 32;          // round end offsets against a ROUND access
   localparam int RESET_START_CYCLES = 20;   // clk cycles from rst_n rising to a held start
+  localparam int HOLDOFF_CYCLES = 63;       // clk edges without register service after a core reset
 
   string test_name;
   string stepping;                          // empty for releases 1.0 to 1.2
@@ -740,6 +741,12 @@ module sutton_rlx_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // Time of the first edge at which the core may serve a register request after the latest
+  // core reset. The reset ends at the second edge with rst_n high, and the hold-off follows it.
+  function automatic realtime first_access_time();
+    return core_reset_release_time + real'(1 + HOLDOFF_CYCLES + 1) * period_ns;
+  endfunction
+
   task automatic reset_all();
     checks_on = 0;
     lanes_flush();
@@ -1325,15 +1332,21 @@ module sutton_rlx_tb;
     return misrouted ? {~model.vertex_base[31:11], 11'd5} : owned(5);
   endfunction
 
-  // A CLEAR that reaches the core during a reset waits, and acts at the first edge after it,
-  // where a round end held through the reset is answered as an end without start.
+  // A CLEAR that reaches the core during a reset waits out the reset and the register hold-off
+  // after it. A round end held through the reset is answered at the first edge after the reset
+  // as an end without start, before the CLEAR, and a second end is raised to be answered at the
+  // CLEAR's own edge.
   task automatic clear_after_core_reset();
     string where;
     logic [31:0] value;
     bit done;
     int ends_before;
+    longint unsigned first_edge;
     longint unsigned clear_edge;
-    where = "CLEAR and end without start at the first edge after a core reset";
+    longint unsigned first_end_cycle;
+    bit first_without_start;
+    realtime clear_edge_time;
+    where = "CLEAR raised in a core reset";
     wait_lanes_idle();
     @(negedge clk);
     rst_n = 1'b0;
@@ -1350,20 +1363,33 @@ module sutton_rlx_tb;
         for (int waited = 0; end_count == ends_before && waited < ROUND_TIMEOUT; waited++)
           @(negedge clk);
         round_end_valid = 1'b0;
+        first_end_cycle = end_cycle;
+        first_without_start = last_end_without_start;
+
+        // Second end, raised in the cycle before the CLEAR's edge
+        clear_edge = core_release_cycle + 2 + HOLDOFF_CYCLES;
+        while (cycle + 1 < clear_edge)
+          @(negedge clk);
+        round_end_valid = 1'b1;
+        @(posedge clk);
+        clear_edge_time = $realtime;
+        for (int waited = 0; end_count == ends_before + 1 && waited < ROUND_TIMEOUT; waited++)
+          @(negedge clk);
+        round_end_valid = 1'b0;
       end
     join
 
     // The core leaves reset at the second edge with rst_n high
-    clear_edge = core_release_cycle + 2;
-    if (!done || access_ack_time < core_reset_release_time)
-      error($sformatf("%s: CLEAR acknowledged at %0.3f ns, reset ended at %0.3f ns", where,
-                      access_ack_time, core_reset_release_time));
-    if (end_count != ends_before + 1 || !last_end_without_start)
-      error($sformatf("%s: %0d end transfers, end without start %0d", where,
-                      end_count - ends_before, last_end_without_start));
-    else if (end_cycle != clear_edge + 1)
-      error($sformatf("%s: end transfer at edge %0d, first edge after the reset %0d", where,
-                      end_cycle, clear_edge));
+    first_edge = core_release_cycle + 2;
+    if (end_count != ends_before + 2 || !first_without_start || !last_end_without_start)
+      error($sformatf("%s: %0d end transfers, end without start %0d and %0d", where,
+                      end_count - ends_before, first_without_start, last_end_without_start));
+    else if (first_end_cycle != first_edge + 1 || end_cycle != clear_edge + 1)
+      error($sformatf("%s: end transfers at edges %0d and %0d, expected %0d and %0d", where,
+                      first_end_cycle, end_cycle, first_edge + 1, clear_edge + 1));
+    if (!done || access_ack_time <= clear_edge_time)
+      error($sformatf("%s: CLEAR acknowledged at %0.3f ns, first edge after the hold-off at %0.3f ns",
+                      where, access_ack_time, clear_edge_time));
     model.clear_at(clear_edge);
     reg_read(ADDR_STATUS, value);
     if (value[STATUS_END_WITHOUT_START] != model.clear_keeps_edge)
@@ -1834,6 +1860,9 @@ module sutton_rlx_tb;
     rst_n = 1'b1;
     @(negedge reg_clk);
     reg_access(1'b1, ADDR_VERTEX_BASE, base, value, done, 1);
+    if (access_ack_time <= first_access_time())
+      error($sformatf("write in the first cycle after a core reset acknowledged at %0.3f ns, hold-off ends at %0.3f ns",
+                      access_ack_time, first_access_time()));
     model.write_register(ADDR_VERTEX_BASE, base, 1);
     wait_lanes_idle();
   endtask
@@ -1961,6 +1990,100 @@ module sutton_rlx_tb;
       check_registers({where, ", round end"});
       recover(where);
     end
+
+    // Start and end held together from the first cycles after a reset
+    // Both rise during the reset (offset -1), with rst_n or up to three cycles later, while
+    // round_start_ready is still low from the reset, and are held until their transfers. The
+    // start must win, and the end must then close that round: FLUSH lowers upd_ready, DRAIN
+    // sends an empty frontier, round_end_ready pulses once and ROUND counts the round.
+    for (int offset = -1; offset < 4; offset++) begin
+      string where;
+      int starts_before;
+      int ends_before;
+      int end_pulses;
+      int frontier_beats;
+      int tail;
+      bit flush_seen;
+      where = $sformatf("start and end held from cycle %0d after a core reset", offset);
+      run_init({where, ", INIT"});
+      starts_before = start_count;
+      ends_before = end_count;
+
+      // Reset with both requests raised
+      @(negedge clk);
+      rst_n = 1'b0;
+      while (core_low_edges < 3)
+        @(negedge clk);
+      if (offset < 0) begin
+        round_start_valid = 1'b1;
+        round_end_valid = 1'b1;
+      end
+      while (core_low_edges < CORE_RESET_CYCLES)
+        @(negedge clk);
+      rst_n = 1'b1;
+      if (offset > 0)
+        wait_clk(offset);
+      round_start_valid = 1'b1;
+      round_end_valid = 1'b1;
+
+      // Sequencer and port watch until 20 cycles after the end transfer
+      end_pulses = 0;
+      frontier_beats = 0;
+      flush_seen = 0;
+      tail = 0;
+      for (int waited = 0; tail < 20; waited++) begin
+        @(negedge clk);
+        if (start_count != starts_before)
+          round_start_valid = 1'b0;
+        if (end_count != ends_before)
+          round_end_valid = 1'b0;
+        if (round_end_ready)
+          end_pulses++;
+        if (front_valid != 0)
+          frontier_beats++;
+        if (start_count != starts_before && end_count == ends_before && upd_ready == 0)
+          flush_seen = 1;
+        if (end_count != ends_before)
+          tail++;
+        if (waited > ROUND_TIMEOUT) begin
+          error($sformatf("%s: round not closed, %0d start and %0d end transfers", where,
+                          start_count - starts_before, end_count - ends_before));
+          break;
+        end
+      end
+      round_start_valid = 1'b0;
+      round_end_valid = 1'b0;
+
+      // One round, closed by the held end
+      if (start_count != starts_before + 1 || end_count != ends_before + 1)
+        error($sformatf("%s: %0d start and %0d end transfers", where, start_count - starts_before,
+                        end_count - ends_before));
+      if (last_end_without_start)
+        error($sformatf("%s: end answered as an end without start", where));
+      if (end_time <= start_time)
+        error($sformatf("%s: end transfer at %0.3f ns, start transfer at %0.3f ns", where, end_time,
+                        start_time));
+      if (!flush_seen)
+        error($sformatf("%s: upd_ready never fell between the start and the end", where));
+      if (end_pulses != 1)
+        error($sformatf("%s: %0d round_end_ready pulses", where, end_pulses));
+      if (frontier_beats != 0)
+        error($sformatf("%s: front_valid high in %0d cycles, frontier empty after the reset", where,
+                        frontier_beats));
+      if (!round_start_ready || upd_ready != 8'hFF)
+        error($sformatf("%s: not back in IDLE, round_start_ready %0b, upd_ready %02h", where,
+                        round_start_ready, upd_ready));
+
+      // ROUND counts the round and STATUS has no end without start
+      reg_read(ADDR_ROUND, value);
+      if (value != 32'd1)
+        error($sformatf("%s: ROUND %08h after the round, expected 00000001", where, value));
+      reg_read(ADDR_STATUS, value);
+      if (value[STATUS_END_WITHOUT_START])
+        error($sformatf("%s: STATUS %08h has the end-without-start flag", where, value));
+      check_registers({where, ", after the round"});
+    end
+    recover("start and end held through a core reset");
     reg_read(ADDR_STATUS, value);
   endtask
 
@@ -2128,6 +2251,9 @@ module sutton_rlx_tb;
       join
       if (ack_time < core_reset_release_time)
         error("access made during a core reset acknowledged before the reset ended");
+      else if (ack_time <= first_access_time())
+        error($sformatf("access made during a core reset acknowledged at %0.3f ns, hold-off ends at %0.3f ns",
+                        ack_time, first_access_time()));
       model.vertex_base = written;
       check_registers($sformatf("access during core reset %0d", offset));
     end

@@ -38,7 +38,10 @@ class Bits:
 def terms(q, net):
     """The patch's terms, from register outputs q(name) and layout nets net(name)."""
     reset = q("core_reset")
-    access = q("u_regs/request_synchronizer/data_out") & ~q("u_regs/acknowledge_level") & ~reset
+    holdoff = q("u_regs/holdoff_count\\[0\\]")
+    for bit in range(1, 6):
+        holdoff = holdoff | q(f"u_regs/holdoff_count\\[{bit}\\]")
+    access = q("u_regs/request_synchronizer/data_out") & ~q("u_regs/acknowledge_level") & ~reset & ~holdoff
     write = q("u_reg_port/request_write")
 
     def address_is(value):
