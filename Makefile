@@ -373,8 +373,9 @@ views: eco
 		--table $(VIEWS)/setup/rc_fit/refit_layer_rc.tcl > $(VIEWS)/setup/rc_fit.log 2>&1 || true
 	grep -h '^RC_FIT' $(VIEWS)/setup/rc_fit.log
 	test -s $(VIEWS)/setup/rc_fit/rc_fit.rpt
-	RESULTS_DIR=$(RESULTS) SDC_FILE=$(FUNC_SDC) scripts/margin_table --table $(MARGIN_TABLE_FILE) \
-		--signed-off $(ECO_RESULTS)/6_final.odb --spef $(SLOW_SPEF) --out $(VIEWS)/setup/margin_table
+	$(if $(filter b0 b1,$(GRADE)),echo "$(MARGIN_MISSED)" > $(VIEWS)/setup/margin_table.txt, \
+		RESULTS_DIR=$(RESULTS) SDC_FILE=$(FUNC_SDC) scripts/margin_table --table $(MARGIN_TABLE_FILE) \
+		--signed-off $(ECO_RESULTS)/6_final.odb --spef $(SLOW_SPEF) --out $(VIEWS)/setup/margin_table)
 	ls -l $(VIEWS) $(VIEWS)/setup
 
 # SIGN-OFF
@@ -602,10 +603,19 @@ rc-fit:
 rc-table:
 	scripts/rc_fit $(RC_FIT_ARGS) --evaluate "" --table flow/layer_rc.tcl --out build/checks/rc_table
 
+# A stepping keeps release 1.0's placement and clock tree, so it has no post-CTS database of its
+# own to hold against its signed-off slack: the check fails as missed.
+MARGIN_MISSED = MARGIN_TABLE FAIL missed: $(GRADE)'s layout keeps release 1.0's placement and clock tree, \
+	so it has no post-CTS database of its own
+
 margin-table:
+ifneq ($(filter b0 b1,$(GRADE)),)
+	@echo "$(MARGIN_MISSED)"; exit 1
+else
 	RESULTS_DIR=$(RESULTS) SDC_FILE=$(FUNC_SDC) scripts/margin_table --table $(MARGIN_TABLE_FILE) \
 		--out $(CHECKS_OUT)/margin_table --signed-off $(ECO_RESULTS)/6_final.odb $(MARGIN_ARGS) \
 		$(if $(SLOW_SPEF),--spef $(SLOW_SPEF))
+endif
 
 checks: xcheck xcheck-netlist check-cells check-clock scan-shift idle-power rc-fit margin-table \
 	$(if $(filter lp,$(GRADE)),lp-sources trace-compare) \
