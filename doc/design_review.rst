@@ -103,8 +103,8 @@ run that covers it. The specification in this folder carries every fix.
      - The start wins. The INIT is ignored and sets STATUS bit 7.
      - Round Murphi model, bench run ``init`` (write before, at and after the start edge).
 
-Work on the RTL and its tests found one more fault. Its fix changes the architecture after RTL
-freeze, and the row gives the reason.
+Work on the RTL and its tests found three more faults. The fix of B1 changes the architecture
+after RTL freeze, and its row gives the reason.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,23 @@ freeze, and the row gives the reason.
        free entry after events to three vertices on consecutive edges). The RTL assertion that
        a miss finds a free entry holds in every bench run, and the bench run ``hazards``
        covers the three-vertex case.
+   * - B2
+     - ``round_start_valid`` and ``round_end_valid`` held through a core reset. At the first
+       edge after the reset ``round_start_ready`` was still low, so the end was answered as an
+       end without start. The start then opened a round that no end would close, and the round
+       hung.
+     - high
+     - An end is answered in IDLE only while no start is offered (``round_start_valid`` low).
+     - Bench run ``reset_core``.
+   * - B3
+     - Both resets from power-up at their minimum lengths, ``rst_n`` released first, and a
+       power-up state of the register front end that holds a CONTROL write with INIT. The core
+       left its reset before ``reg_rst_n`` acted and executed that write, so an INIT ran that
+       no host had asked for and STATUS did not read 0x100 after the resets.
+     - high
+     - The core serves no register request for 63 ``clk`` cycles after each core reset (the
+       access hold-off).
+     - Four-state reset check (``make xcheck``, power-up case) and bench run ``reset_core``.
 
 The review also recomputed the synthesized area. About 9,000 scan flops put it near 6,400 um2
 and the core near 136 um on a side. The core is set from the first synthesis, so only the
@@ -327,10 +344,11 @@ check's rules. Each row is covered by a test or run recorded in ``runs/b1-1.rst`
        ``init_ignored`` follows a CONTROL access by one edge, so STATUS bit 7's new term cannot
        be reached from the ports. The patch would be tested at the top by equivalence alone.
      - high
-     - The ``registers`` run places CLEARs whose edge is known: one raised during a core reset
-       with ``round_end_valid`` held through it (STATUS bit 6), and one found from a read raised
-       at the same ``reg_clk`` point with one misrouted transfer in RELAX and one dropped
-       transfer in IDLE at its edge. The model takes a CLEAR stamped with its edge. Bit 7's term
+     - The ``registers`` run places CLEARs whose edge is known: one raised during a core reset,
+       which acts at the first edge after the register hold-off, with a second
+       ``round_end_valid`` timed to be answered at that edge (STATUS bit 6), and one found from a
+       read raised at the same ``reg_clk`` point with one misrouted transfer in RELAX and one
+       dropped transfer in IDLE at its edge. The model takes a CLEAR stamped with its edge. Bit 7's term
        is checked by the unit bench alone.
      - The ``registers`` run on B1, and once on B0's RTL, where the new cases fail; the unit
        bench ``make regs-unit-b1`` and its 22 mutants in ``make ci``; fault

@@ -860,8 +860,9 @@ Clocks and resets
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz. Both run in the shift mode at 100 MHz, and
 ``scan_en`` selects it. Chain 15 is on ``reg_clk``, the others on ``clk``.
 
-Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk``
-cycles, with both clocks running. They may be asserted in either order or together.
+Both resets must be low from the first cycle at power-up, and each held low for at least its
+minimum length with both clocks running (interface note, Resets). Later they may be asserted in
+either order or together.
 
 Bring-up and rounds
 -------------------

@@ -186,7 +186,8 @@ The tile is in one of five phases, which STATUS shows.
      - The frontier leaves on the ``front_`` lanes.
    * - INIT
      - 4
-     - Every distance is set to all ones and the frontier is cleared, in 128 cycles.
+     - ``upd_ready`` low. Every distance is set to all ones and the frontier is cleared, in 128
+       cycles.
 
 A round runs as follows.
 
@@ -195,16 +196,20 @@ A round runs as follows.
 2. The router sends updates. Whether an update is applied is decided by the phase at the edge at
    which its lane transfer completes: RELAX applies it, IDLE drops it.
 3. Once every tile has accepted every update of the round, the sequencer raises
-   ``round_end_valid`` and holds it. The tile lowers ``upd_ready`` one cycle later (FLUSH), so
-   a transfer may still complete at that edge and is applied. It then waits until every update
-   it accepted has been applied.
+   ``round_end_valid`` and holds it. The first edge in RELAX at which ``round_end_valid`` is
+   high leaves ``upd_ready`` high. The next edge enters FLUSH and lowers it, so transfers at
+   both edges are applied. The tile then waits until every update it accepted has been applied.
 4. In DRAIN each vertex whose distance fell in the round leaves once on the frontier lanes.
 5. Once the last beat has been taken by the edge fetcher, ``round_end_ready`` goes high for
    exactly one cycle, completing the end transfer. At that edge ROUND increments, CHANGED_COUNT
    holds the number of frontier entries, and the tile enters IDLE.
 
-``round_end_valid`` in IDLE is answered at once: ``round_end_ready`` pulses, CHANGED_COUNT
-becomes zero, ROUND keeps its value and STATUS sets its end-without-start flag. A core reset in
+Where an outcome depends on the phase, the phase before the edge decides, unless the table in
+Where requests meet gives another outcome (it does for CONTROL.INIT at the start edge).
+
+In IDLE an end is answered as an end without start, but only in a cycle in which
+``round_start_valid`` is low. ``round_end_ready`` then pulses at once, CHANGED_COUNT becomes
+zero, ROUND keeps its value and STATUS sets its end-without-start flag. A core reset in
 mid-round therefore leaves neither the router nor the sequencer waiting.
 
 An update within a round may lower a distance that an earlier update of the same round set.
@@ -318,11 +323,12 @@ keeps the events of its own edge. The table gives all three.
 
 Unmapped addresses read 0 and ignore writes, as do writes to read-only registers. An address
 must match exactly, so an unaligned address is unmapped. ``reg_rdata`` is zero whenever
-``reg_ack`` is low. DROPPED_COUNT counts an update two cycles after its transfer, and
-MISROUTED_COUNT three, because the lane registers its ownership check first. CHANGED_COUNT
-(12 bits) follows the frontier by one. A CONTROL write acts on the phase one
-``clk`` edge after the register access. STATUS bits 4
-to 7 are sticky until CONTROL.CLEAR. Bit 8 is set by every core reset and cleared when an INIT
+``reg_ack`` is low. DROPPED_COUNT counts an update two cycles after its transfer.
+MISROUTED_COUNT counts it three cycles after the later of its transfer and the edge at which the
+update ahead of it in its lane leaves the lane's skid register. CHANGED_COUNT (12 bits) counts
+each frontier entry at the second edge after the one at which its ``front_valid`` rises. A
+CONTROL write acts on the phase one ``clk`` edge after the register access. STATUS bits 4 to 7
+are sticky until CONTROL.CLEAR. Bit 8 is set by every core reset and cleared when an INIT
 completes.
 
 MISROUTED_COUNT and DROPPED_COUNT take up to eight events a cycle. In releases 1.0 to 1.2 they
@@ -343,17 +349,30 @@ Where requests meet
      - Outcome
    * - Writes to VERTEX_BASE or VERTEX_COUNT outside IDLE
      - Ignored, with no flag.
+   * - A write to VERTEX_BASE or VERTEX_COUNT taking effect at the edge at which a start
+       transfer completes
+     - Taken.
+   * - A write to VERTEX_BASE or VERTEX_COUNT taking effect at the edge at which a round
+       completes
+     - Ignored, with no flag.
+   * - An update whose lane transfer completes at the edge at which a start transfer completes
+     - Dropped and counted in DROPPED_COUNT.
    * - CONTROL.INIT outside IDLE
      - Ignored, STATUS bit 7 set.
    * - CONTROL.INIT taking effect at the edge at which a start transfer completes
      - The start wins. RELAX opens, the INIT is ignored and STATUS bit 7 is set.
+   * - CONTROL.INIT taking effect at the edge at which a round completes
+     - Ignored, STATUS bit 7 set.
    * - CONTROL.INIT taking effect in IDLE before the start
      - ``round_start_ready`` is low from the next cycle until the INIT is done, and the start
        waits.
    * - A write to ROUND at the edge at which a round completes
      - The written value is kept.
    * - ``round_start_valid`` and ``round_end_valid`` both high in IDLE
-     - The start wins, and the end then ends that round.
+     - The start wins, also at the first edge after a core reset, at which
+       ``round_start_ready`` is still low. The end then ends that round.
+   * - ``round_end_valid`` sampled at the edge at which INIT begins
+     - Answered at once as an end without start.
    * - ``round_end_valid`` during INIT
      - It waits, and is answered as an end without start when INIT is done.
    * - A read of a counter, ROUND or STATUS at the edge at which it changes
@@ -362,9 +381,9 @@ Where requests meet
      - Releases 1.0 to 1.3: the register clears, and the event of that edge is lost from the
        count and its flag. B1: the counter loads the sum of that edge (0 to 8) and each flag
        loads its event of that edge, so the event is kept.
-   * - CONTROL.CLEAR raised during a core reset
-     - It waits, and acts at the first edge after the reset, with any event of that edge (in
-       B1, ``round_end_valid`` held through the reset gives STATUS bit 6).
+   * - CONTROL.CLEAR raised during a core reset or its access hold-off
+     - It waits, and acts at the first edge after the access hold-off, with any event of that
+       edge.
    * - Several lanes with updates to one vertex in one cycle
      - All are applied in one grant of up to ``MERGE_INPUTS`` lanes (8 in this build), and the
        lowest wins. Lanes beyond that retry in the next cycle. The order is free.
@@ -405,8 +424,11 @@ it rises.
        the SRAMs are kept, but the frontier is cleared and STATUS bit 8 (INIT needed) is set.
        ``upd_ready``, ``round_start_ready``, ``round_end_ready`` and ``front_valid`` are low
        after the third edge. Updates in flight, including those accepted at the first three
-       edges of the reset, are lost. The core leaves reset at the second ``clk`` edge at which
-       ``rst_n`` is high, and ``round_start_ready`` is high after the third.
+       edges of the reset, are lost, as is an update whose SRAM write falls on the edge at
+       which the reset acts. The core leaves reset at the second ``clk`` edge at which
+       ``rst_n`` is high, and ``round_start_ready`` is high after the third. The core
+       serves no register request at the 63 ``clk`` edges after it leaves reset (the access
+       hold-off).
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The register front end returns to idle. ``reg_ack`` stays low. A core access in flight
@@ -415,9 +437,14 @@ it rises.
 
 A core reset affects the register handshake as follows. The core side's acknowledge and read
 data clear when the request falls, not on ``rst_n``. So an access that was acknowledged completes
-with its data. An access that reaches the core during the reset waits and completes after it,
-on the default registers. A write acknowledged just before a core reset is overwritten by the
-defaults.
+with its data. An access that reaches the core during the reset or the access hold-off waits and
+completes after the hold-off, on the default registers. A write acknowledged just before a core
+reset is overwritten by the defaults.
+
+The hold-off is needed at power-up, because the front end's request level and request fields
+are unknown until ``reg_rst_n`` has acted (at its third ``reg_clk`` edge low, at most about
+30 ns in), and that can be after the core's own reset has ended. Its length covers this with
+margin at 1.0 and 1.1 GHz.
 
 After a core reset the distances kept in the SRAMs no longer match any frontier, so the search
 must restart: the host writes VERTEX_BASE, VERTEX_COUNT and ROUND, runs INIT on every tile, and
@@ -425,4 +452,5 @@ the sequencer starts again from the source vertex. A replayed round without INIT
 lowered distances already stored and leave their vertices out of the frontier.
 
 Both resets may be asserted together, in any order and at any time, each for at least its
-minimum length.
+minimum length. At power-up both must be low from the first cycle of their clocks. After both,
+whatever the power-up state, the registers hold their defaults and STATUS reads 0x100.

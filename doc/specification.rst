@@ -62,8 +62,8 @@ Units
 Size
 ----
 
-The synthesis of the final RTL (hierarchy kept, LVT and RVT, SLVT barred) has 59,930 cells in
-Yosys's count, 10,165 flops and 7,745 um2 of standard cells beside 2,202 um2 of SRAM. The counts
+The synthesis of the final RTL (hierarchy kept, LVT and RVT, SLVT barred) has 59,990 cells in
+Yosys's count, 10,171 flops and 7,745 um2 of standard cells beside 2,202 um2 of SRAM. The counts
 below are from the floorplan database, which holds seven cells more.
 
 .. list-table::
@@ -81,9 +81,9 @@ below are from the floorplan database, which holds seven cells more.
      - 2,421.8
    * - ``sutton_bank``
      - 8
-     - 15,895
+     - 15,883
      - 1,896
-     - 2,012.3
+     - 2,011.5
    * - ``sutton_bitmap``
      - 1
      - 9,478
@@ -96,7 +96,7 @@ below are from the floorplan database, which holds seven cells more.
      - 880.0
    * - ``sutton_scanner``
      - 1
-     - 5,463
+     - 5,522
      - 422
      - 647.4
    * - ``sutton_crossbar``
@@ -106,9 +106,9 @@ below are from the floorplan database, which holds seven cells more.
      - 342.5
    * - ``sutton_regs``
      - 1
-     - 1,170
-     - 195
-     - 153.6
+     - 1,187
+     - 201
+     - 154.6
    * - ``sutton_reg_port``
      - 1
      - 334
@@ -116,9 +116,9 @@ below are from the floorplan database, which holds seven cells more.
      - 45.0
    * - ``sutton_round``
      - 1
-     - 137
+     - 133
      - 19
-     - 15.8
+     - 15.5
    * - Clock gates and top
      -
      - 83
@@ -126,9 +126,9 @@ below are from the floorplan database, which holds seven cells more.
      - 11.4
    * - Total
      -
-     - 59,937
-     - 10,165
-     - 7,745.1
+     - 59,997
+     - 10,171
+     - 7,745.0
 
 The total is 20% above the plan's estimate of 50,000 cells. Most of the difference is in two
 units. Each bank's merge stage registers all eight lanes' vertex and distance (X2, 451 flops a
@@ -201,10 +201,10 @@ one cycle merge into one grant of up to ``MERGE_INPUTS`` lanes.
 ``MERGE_INPUTS`` is 8. The plan accepted 4 to 8 and expected the width to move the size most,
 but a lane that joins a grant can be any of the eight, so each bank's X2 registers and its min
 tree are the same at any width, and a smaller width only adds the crossbar's limit logic. The
-final RTL synthesized at 4 gives 60,202 cells and 9,972 um2 with the SRAMs, against 59,930 cells
-and 9,946 um2 at 8, and its crossbar grows from 2,579 to 2,851 cells. At 4, throughput on
-distinct vertices would hold, and a larger duplicate burst would leave its extra lanes to retry
-in the next cycle.
+RTL of release 1.4 synthesized at 4 gives 60,202 cells and 9,972 um2 with the SRAMs, against
+59,930 cells and 9,946 um2 at 8, and its crossbar grows from 2,579 to 2,851 cells. At 4,
+throughput on distinct vertices would hold, and a larger duplicate burst would leave its extra
+lanes to retry in the next cycle.
 
 Bank pipeline and pending buffer
 --------------------------------
@@ -256,7 +256,8 @@ request and raises a request level, which crosses to ``clk`` through a two-flop 
 Address and data cross as qualified data, stable while the level is high. The core executes the
 access once, raises its acknowledge level and holds the read data, and the level crosses back
 through a second synchronizer. The front end then pulses ``reg_ack`` and drops its request, and
-the core drops its acknowledge when it sees the request fall.
+the core drops its acknowledge when it sees the request fall. After a core reset the core takes
+no request until its access hold-off has passed (interface note, Resets).
 
 Clocks, resets and gating
 -------------------------
@@ -572,14 +573,15 @@ be reached from the ports in 40 s, and the unit bench catches it.
 For stepping B1 the bench runs with ``+stepping=b1``. Its model counts an event when the lane
 transfers it but learns of a CLEAR only when the access completes, 30 to 45 cycles after the
 edge at which the CLEAR acts, so the run ``registers`` places CLEARs whose edge is known and
-gives the model the CLEAR stamped with that edge. A CLEAR raised during a core reset acts at the
-first edge after it, together with the end without start of a ``round_end_valid`` held through
-the reset (STATUS bit 6 reads 1 on B1 and 0 on B0). A CLEAR whose edge is found from a read
-raised at the same ``reg_clk`` point meets one misrouted transfer in RELAX, and another one
-dropped transfer in IDLE, with no other traffic (count and flag read 1 on B1 and 0 on B0).
-STATUS bit 7's new term cannot be reached from the ports, because ``init_ignored`` follows a
-CONTROL access by one edge, when no other access can act. The unit bench of the register block
-with ``-GSTEPPING_B1=1`` (``make regs-unit-b1``, part of ``make ci``) checks it, and checks B1
-exactly: CLEAR at an edge with each sum from 0 to 8, at the saturating edge and at 0xFFFFFFFF,
-each flag's event at CLEAR's edge, and a read after it. Each of the 22 mutants of the new logic
-in ``tests/mutants/regs_b1_*.patch`` is caught by it (``make regs-unit-b1-mutants``).
+gives the model the CLEAR stamped with that edge. One is raised during a core reset and acts at
+the first edge after the access hold-off, where a second ``round_end_valid`` is answered as an
+end without start (STATUS bit 6 reads 1 on B1 and 0 on B0). A CLEAR whose
+edge is found from a read raised at the same ``reg_clk`` point meets one misrouted transfer in
+RELAX, and another one dropped transfer in IDLE, with no other traffic (count and flag read 1 on
+B1 and 0 on B0). STATUS bit 7's new term cannot be reached from the ports, because
+``init_ignored`` follows a CONTROL access by one edge, when no other access can act. The unit
+bench of the register block with ``-GSTEPPING_B1=1`` (``make regs-unit-b1``, part of
+``make ci``) checks it, and checks B1 exactly: CLEAR at an edge with each sum from 0 to 8, at the
+saturating edge and at 0xFFFFFFFF, each flag's event at CLEAR's edge, and a read after it. Each
+of the 22 mutants of the new logic in ``tests/mutants/regs_b1_*.patch`` is caught by it
+(``make regs-unit-b1-mutants``).
