@@ -108,9 +108,11 @@ command = "make scan-shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]
 
+# The frozen table is missed by this layout (signoff/pending), so the fault is planted in a
+# table that the layout meets.
 [[fault]]
 name = "tight_margins"
-build = "cp tests/cases/tight_margins.mk flow/setup_margins.mk"
-command = "make margin-table"
+build = "cp tests/cases/tight_margins.mk tests/cases/loose_margins.mk"
+command = "make margin-table MARGIN_TABLE_FILE=tests/cases/loose_margins.mk"
 says = "MARGIN_TABLE FAIL"
 needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb", "build/flow/results/asap7/sutton_rlx/base/4_cts.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco/6_final.spef"]

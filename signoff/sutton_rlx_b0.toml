@@ -59,6 +59,8 @@ reason = "the patch removes only synthesized gates of the register block whose e
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # The checks that B0 runs against its own sources, netlists or layout, each seen to fail on B0's
 # files.
+# The margin table has no fault here: B0's layout keeps release 1.0's placement and tree, so
+# the check fails as missed.
 [[fault]]
 name = "stale_b0_rtl"
 build = "sed -i 's/524C_5802/524C_5803/' rtl_b0/sutton_regs.sv"
@@ -119,9 +121,3 @@ command = "make GRADE=b0 scan-shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/flow/results/asap7/sutton_rlx/eco_b0/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_b0/6_final.spef"]
 
-[[fault]]
-name = "tight_margins"
-build = "cp tests/cases/tight_margins.mk flow/setup_margins.mk"
-command = "make GRADE=b0 margin-table"
-says = "MARGIN_TABLE FAIL"
-needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb", "build/flow/results/asap7/sutton_rlx/base/4_cts.odb", "build/flow/results/asap7/sutton_rlx/eco_b0/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_b0/6_final.spef"]

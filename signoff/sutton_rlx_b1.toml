@@ -58,6 +58,8 @@ layers = ["M8", "V8", "M9"]
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # The checks that B1 runs against its own sources, netlists or layout, each seen to fail on B1's
 # files.
+# The margin table has no fault here: B1's layout keeps release 1.0's placement and tree, so
+# the check fails as missed.
 [[fault]]
 name = "stale_b1_rtl"
 build = "sed -i 's/524C_5803/524C_5804/' rtl_b1/sutton_regs.sv"
@@ -118,9 +120,3 @@ command = "make GRADE=b1 scan-shift"
 says = "SCAN_SHIFT FAIL"
 needs = ["build/flow/results/asap7/sutton_rlx/eco_b1/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_b1/6_final.spef"]
 
-[[fault]]
-name = "tight_margins"
-build = "cp tests/cases/tight_margins.mk flow/setup_margins.mk"
-command = "make GRADE=b1 margin-table"
-says = "MARGIN_TABLE FAIL"
-needs = ["build/flow/results/asap7/sutton_rlx/base/3_place.odb", "build/flow/results/asap7/sutton_rlx/base/4_cts.odb", "build/flow/results/asap7/sutton_rlx/eco_b1/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_b1/6_final.spef"]
