@@ -263,14 +263,22 @@ $(B0_PATCH)/patch.tcl: $(B0_SYNTH)/1_synth.odb $(RELEASE_RESULTS)/1_synth.odb $(
 		--liberty $(call orfs_value,SLOW_LIB_FILES) \
 		--released $(B0_PATCH)/released.txt --stepping $(B0_PATCH)/stepping.txt --layout $(B0_PATCH)/layout.txt
 
-$(ECO_RESULTS)/6_final.gds: $(B0_PATCH)/patch.tcl $(START_RESULTS)/6_final.spef flow/b0/eco_patch.tcl \
-		flow/b0/spares.tcl $(FUNC_SDC)
+# The patched and placed database is kept, so that routing can run again from it alone.
+$(ECO_RESULTS)/5_4_eco_placed.odb: $(B0_PATCH)/patch.tcl $(START_RESULTS)/6_final.spef \
+		flow/b0/eco_patch.tcl flow/b0/spares.tcl flow/b0/report_worst.tcl $(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
 		SUTTON_START_RESULTS=$(START_RESULTS) SUTTON_PATCH=$(B0_PATCH)/patch.tcl \
 		SUTTON_SPARES_TCL=$(PROJECT)/flow/b0/spares.tcl RUN_SCRIPT=$(PROJECT)/flow/b0/eco_patch.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_4_eco_placed.odb flow/b0/eco_route.tcl
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		SUTTON_START_RESULTS=$(START_RESULTS) RUN_SCRIPT=$(PROJECT)/flow/b0/eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_route run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
 		do-6_report do-gds
