@@ -54,7 +54,7 @@ reason = "held by the core while its acknowledge level is high; the front end ca
 start = "build/flow/results/asap7/sutton_rlx/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_regs._*"]
-reason = "the patch removes only synthesized gates of the register block whose every load lay in the changed cones (115 in the ECO stage's report), and the stage stops before it removes any other cell; no start cell moves (cells_moved 0)"
+reason = "the patch removes only synthesized gates of the register block whose every load lay in the changed cones (111 in the ECO stage's report), and the stage stops before it removes any other cell; no start cell moves (cells_moved 0)"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # The checks that B0 runs against its own sources, netlists or layout, each seen to fail on B0's

@@ -285,13 +285,13 @@ foreach inst [$block getInsts] {
 puts "eco_b0: repair changed $repair_outside start cells or nets outside the changed cones"
 
 # LEGALIZATION
-# Only the new cells move, each to the free sites nearest where it was put, with a site of room
+# Only the new cells move, each to the free sites nearest where it was put, with two sites of room
 # on each side so that its pins and its neighbours' stay reachable.
 set padded {}
 foreach name [dict keys $eco_cells] {
   lappend padded [sta::find_instance [string map {\\ {}} $name]]
 }
-set_placement_padding -instances $padded -left 1 -right 1
+set_placement_padding -instances $padded -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $eco_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

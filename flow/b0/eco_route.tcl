@@ -1,5 +1,5 @@
 # Run by 'make GRADE=b0 eco' after flow/b0/eco_patch.tcl, on the patched and placed database
-# 5_4_eco_placed.odb, whose changed nets have guides and no wires.
+# 5_4_eco_placed.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -13,8 +13,27 @@ set_propagated_clock [all_clocks]
 
 source $::env(PROJECT_DIR)/flow/b0/report_worst.tcl
 
+# WHOLE-BLOCK ROUTING
+# Routed around the old wires, the patch's nets left router markers at the spare groups' tie
+# nets and among the patch cells that no rerouting of those nets removed (109 on route-4). Every
+# signal wire but the clock tree's is therefore removed, and global and detailed routing run on
+# the whole block. Placement and the clock tree's wires are kept.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco_b0: wires of $cleared signal nets removed"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
 
 # A pin that lost its access point stops the router (DRT-1231): that net's wires go too and the
 # router runs again, at most three times. Nets left in violations are then routed again twice.

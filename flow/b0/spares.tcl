@@ -253,8 +253,8 @@ proc add_spare_groups {{pitch 26.0} {focus_share 0.08}} {
   }
 
   # LEGALIZATION
-  # A site of room on each side keeps the spares' pins reachable when a later change wires them.
-  set_placement_padding -instances [get_cells spare_*] -left 1 -right 1
+  # Two sites of room on each side keep the spares' pins reachable when a later change wires them.
+  set_placement_padding -instances [get_cells spare_*] -left 2 -right 2
   set held {}
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
