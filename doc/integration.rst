@@ -52,7 +52,7 @@ Figures at the ports
 --------------------
 
 The table gives what the chip's timing sees of one tile. It is read from the Liberty views of
-route-3 with its ECO (flow variant ``eco``, the layout of release 1.0) by
+route-4 with its ECO (flow variant ``eco``, release 1.0's design laid out again) by
 ``scripts/view_figures``, which ``make views`` runs into ``build/views/sutton_rlx_ports.txt``.
 The rows follow the order of that file.
 
@@ -79,174 +79,176 @@ and 8 ps for hold.
      - Room at FF
    * - ``clk`` insertion delay, min to max tree path
      -
-     - 195.8 to 252.0
-     - 130.3 to 165.9
+     - 201.6 to 254.2
+     - 131.8 to 165.9
      -
      -
    * - ``reg_clk`` insertion delay, min to max tree path
      -
-     - 47.4 to 55.0
-     - 31.3 to 37.3
+     - 46.3 to 51.6
+     - 30.9 to 34.8
      -
      -
    * - ``upd_*`` inputs, worst setup
      - 400 max on ``clk``
-     - 178.3
-     - 56.5
-     - +169.7
-     - +377.6
+     - 223.5
+     - 99.4
+     - +122.3
+     - +334.7
    * - ``upd_*`` inputs, worst hold
      - 0 min
-     - 151.6
-     - 116.2
-     - +44.2
-     - +14.1
+     - 137.7
+     - 106.1
+     - +63.9
+     - +25.7
    * - ``front_ready``, worst setup
      - 500 max on ``clk``
-     - 162.4
-     - 67.5
-     - +85.6
-     - +266.6
+     - 182.6
+     - 63.9
+     - +63.2
+     - +270.2
    * - ``front_ready``, worst hold
      - 0 min
-     - 134.0
-     - 103.7
-     - +61.8
-     - +26.6
+     - 104.8
+     - 90.2
+     - +96.8
+     - +41.6
    * - ``round_*_valid`` and ``rst_n``, worst setup
      - 450 max on ``clk``
-     - 103.3
-     - 18.9
-     - +194.7
-     - +365.2
+     - 46.5
+     - -5.5
+     - +249.3
+     - +389.6
    * - ``round_*_valid`` and ``rst_n``, worst hold
      - 0 min
-     - 134.2
-     - 100.6
-     - +61.5
-     - +29.7
+     - 141.9
+     - 106.2
+     - +59.7
+     - +25.6
    * - ``reg_*`` inputs, worst setup
      - 4000 max on ``reg_clk``
-     - 302.9
-     - 159.5
-     - +5642.1
-     - +5803.2
+     - 269.5
+     - 133.6
+     - +5678.9
+     - +5831.5
    * - ``reg_*`` inputs, worst hold
      - 0 min
-     - 1.4
-     - 11.5
-     - +46.0
-     - +19.8
+     - -1.3
+     - 9.5
+     - +47.6
+     - +21.4
    * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
      - 500 max on ``clk``
-     - -89.4
-     - -79.5
-     - +337.4
-     - +413.6
+     - -67.8
+     - -71.3
+     - +313.6
+     - +405.5
    * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
      - 0 min
-     - 180.8
-     - 118.5
-     - +15.0
-     - +11.8
+     - 196.7
+     - 125.0
+     - +5.0
+     - +6.8
    * - ``scan_in[15]`` and ``scan_en``, worst setup
      - 500 max on ``reg_clk``
-     - 250.8
-     - 161.1
-     - +9194.2
-     - +9301.6
+     - 241.5
+     - 150.8
+     - +9206.9
+     - +9314.4
    * - ``scan_in[15]`` and ``scan_en``, worst hold
      - 0 min
-     - 11.9
-     - 4.6
-     - +35.5
-     - +26.7
+     - -0.2
+     - -5.6
+     - +46.5
+     - +36.5
    * - ``upd_ready``, latest clock-to-output
      - 400 max on ``clk``
-     - 415.2
-     - 243.7
-     - +380.6
-     - +486.6
+     - 419.5
+     - 247.2
+     - +382.1
+     - +484.6
    * - ``upd_ready``, earliest clock-to-output
      - 0 min
-     - 371.5
-     - 224.3
-     - +119.5
-     - +58.4
+     - 381.7
+     - 230.6
+     - +127.5
+     - +64.7
    * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
      - 500 max on ``clk``
-     - 454.2
-     - 266.3
-     - +241.6
-     - +364.0
+     - 506.2
+     - 286.5
+     - +195.5
+     - +345.4
    * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
      - 0 min
-     - 346.3
-     - 212.5
-     - +94.4
-     - +46.6
+     - 343.3
+     - 208.9
+     - +89.2
+     - +43.0
    * - ``round_*_ready``, latest clock-to-output
      - 450 max on ``clk``
-     - 356.2
-     - 215.2
-     - +389.5
-     - +465.1
+     - 396.3
+     - 234.3
+     - +355.3
+     - +447.6
    * - ``round_*_ready``, earliest clock-to-output
      - 0 min
-     - 342.8
-     - 209.8
-     - +90.8
-     - +43.9
+     - 342.7
+     - 209.1
+     - +88.5
+     - +43.2
    * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
      - 4000 max on ``reg_clk``
-     - 192.6
-     - 104.2
-     - +5854.9
-     - +5927.1
+     - 175.1
+     - 97.0
+     - +5871.2
+     - +5933.8
    * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
      - 0 min
-     - 158.5
-     - 89.1
-     - +103.5
-     - +51.8
+     - 156.0
+     - 87.3
+     - +104.4
+     - +52.4
    * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
      - 500 max on ``clk``
-     - 436.7
-     - 259.7
-     - +259.1
-     - +370.6
+     - 386.7
+     - 231.8
+     - +314.9
+     - +400.1
    * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
      - 0 min
-     - 321.3
-     - 198.4
-     - +69.3
-     - +32.5
+     - 329.5
+     - 199.8
+     - +75.3
+     - +34.0
    * - ``scan_out[15]``, latest clock-to-output
      - 500 max on ``reg_clk``
-     - 243.0
-     - 138.8
-     - +9304.4
-     - +9392.5
+     - 204.8
+     - 117.4
+     - +9341.5
+     - +9413.4
    * - ``scan_out[15]``, earliest clock-to-output
      - 0 min
-     - 238.4
-     - 137.5
-     - +183.4
-     - +100.2
+     - 201.3
+     - 116.7
+     - +149.7
+     - +81.9
 
-Every port group has room at both corners. The tightest setup is on ``front_ready`` at SS,
-whose 85.6 ps leave 55.6 ps after the uncertainty, and the update lanes keep 169.7 ps. No
-output has less than 241.6 ps of setup room. For hold the scan inputs on ``clk`` keep 11.8 ps
-at FF, 3.8 ps after the uncertainty, and the update inputs 14.1 ps, 6.1 ps after it. No output
-has less than 32.5 ps of hold room.
+Every port group has room at both corners, but the scan inputs on ``clk`` keep less hold room
+than the uncertainty. The tightest setup is on ``front_ready`` at SS, whose 63.2 ps leave
+33.2 ps after the uncertainty, and the update lanes keep 122.3 ps. No output has less than
+195.5 ps of setup room. For hold the scan inputs on ``clk`` keep 5.0 ps at SS and 6.8 ps at FF,
+3.0 and 1.2 ps short of the uncertainty, and every other input group keeps at least 21.4 ps
+(the register port at FF), 13.4 ps after it. No output has less than 34.0 ps of hold room.
 
 The views leave the driver at each input to the chip, and they carry none of the SDC's timing
-derates, because ``write_timing_model`` writes its arcs from the underated delays. Timed in the
-project's own set-up on the same layout (``scripts/sta_setup.tcl``, SS, extracted SPEF), the
-worst ``front_ready`` path, from ``front_ready[1]`` through the hold buffer on that input to
-``u_scanner/emit_bits[6]``, has +25.0 ps of setup slack with the SDC's ``BUFx2_ASAP7_75t_L``
-driver and +38.1 ps without it, both with the uncertainty. The driver thus takes 13.1 ps. The
-other 17.5 ps up to the table's 55.6 ps are the derates and the table's bound on the mean:
+derates, because ``write_timing_model`` writes its arcs from the underated delays. We took one
+path apart on route-3 with its ECO, the layout of release 1.0. Timed in the project's own
+set-up (``scripts/sta_setup.tcl``, SS, extracted SPEF), the worst ``front_ready`` path, from
+``front_ready[1]`` through the hold buffer on that input to ``u_scanner/emit_bits[6]``, had
++25.0 ps of setup slack with the SDC's ``BUFx2_ASAP7_75t_L`` driver and +38.1 ps without it,
+both with the uncertainty. The driver thus took 13.1 ps. The other 17.5 ps up to the 55.6 ps
+that route-3's table gave were the derates and the table's bound on the mean:
 
 - Without the driver the path has 384.1 ps from the port to the flop with the 5% late derate,
   and 365.8 ps without it. The capture clock reaches the flop at 214.3 ps with the 5% early
@@ -258,10 +260,14 @@ other 17.5 ps up to the table's 55.6 ps are the derates and the table's bound on
   252.0 ps, which gives back 12.2 ps.
 - 29.6 - 12.2 = 17.4 ps, the 17.5 ps to within the rounding of the two reports.
 
+The path was not taken apart again on route-4. There the group has +18.6 ps of setup slack
+without the driver and with the derates, +60.0 ps without the derates, against 33.2 ps in the
+table above after the uncertainty.
+
 ``make views`` also times every port group with and without the derates, one corner a session
 (``scripts/port_derates.tcl``, on the view SDC, so without drivers), into
 ``build/views/sutton_rlx_port_derates_slow.txt`` and ``_fast.txt``. The worst slack with the
-derates, with the uncertainty, and what the derates take from it (route-3 with its ECO):
+derates, with the uncertainty, and what the derates take from it (route-4 with its ECO):
 
 .. list-table::
    :header-rows: 1
@@ -273,75 +279,79 @@ derates, with the uncertainty, and what the derates take from it (route-3 with i
      - Hold at FF
      - Derates take
    * - ``upd_*``
-     - +121.5
-     - 41.8
-     - +4.7
-     - 17.3
+     - +75.6
+     - 43.5
+     - +13.9
+     - 16.2
    * - ``front_ready``
-     - +38.1
-     - 41.0
-     - +16.7
-     - 17.7
+     - +18.6
+     - 41.4
+     - +27.7
+     - 18.3
    * - ``round_start_valid``, ``round_end_valid``, ``rst_n``
-     - +153.2
-     - 35.1
-     - +21.1
-     - 16.4
+     - +212.4
+     - 33.7
+     - +12.9
+     - 17.1
    * - Register port
-     - +5593.3
-     - 21.5
-     - +8.6
-     - 5.1
+     - +5630.6
+     - 19.4
+     - +9.8
+     - 4.8
    * - ``scan_in[0]`` to ``scan_in[14]``
-     - +301.9
-     - 29.1
-     - +2.7
-     - 17.0
+     - +280.7
+     - 29.8
+     - -4.3
+     - 15.5
    * - ``scan_in[15]``, ``scan_en``
-     - +125.5
-     - 15.2
-     - +15.5
-     - 5.1
+     - +143.9
+     - 14.4
+     - +24.2
+     - 5.5
 
-On the outputs the derates take at most 11.8 ps of setup at SS and 5.2 ps of hold at FF. Every
-group meets setup and hold with the derates. A chip that times the tile by its Liberty views
-must add the derates' share as margin at the tile's inputs, up to 41.8 ps of setup at SS and
-17.7 ps of hold at FF, or time the tile flat with the netlist and SPEF under its own derates;
-the views alone show the inputs' hold up to 17.7 ps better than the tile's sign-off timing.
+On the outputs the derates take at most 14.0 ps of setup at SS and 4.5 ps of hold at FF. Every
+group meets setup with the derates, and every group but the scan inputs on ``clk`` meets hold.
+A chip that times the tile by its Liberty views must add the derates' share as margin at the
+tile's inputs, up to 43.5 ps of setup at SS and 18.3 ps of hold at FF, or time the tile flat
+with the netlist and SPEF under its own derates; the views alone show the inputs' hold up to
+18.3 ps better than the tile's sign-off timing.
 
-The scan inputs on ``clk`` have the least hold room, 15.0 ps at SS and 11.8 ps at FF in the
+The scan inputs on ``clk`` have the least hold room, 5.0 ps at SS and 6.8 ps at FF in the
 table, which takes the earliest register of the tree as the mean and leaves out the derates.
-With the derates and the uncertainty their hold slack at FF is +2.7 ps without a driver. The
-sign-off timing, which counts from the register nearest the mean and drives the inputs through
-``BUFx2_ASAP7_75t_L``, gave +28.0 ps of hold slack at SS on ``scan_in[14]`` with the
-uncertainty included (sign-off run 9). The scan controller must keep their minimum delay of
-0 ps, since the tile has little room beyond it.
+With the derates and the uncertainty their hold slack is -9.9 ps at SS and -4.3 ps at FF
+without a driver (+13.6 and +11.2 ps without the derates). The sign-off timing, which counts
+from the register nearest the mean and drives the inputs through ``BUFx2_ASAP7_75t_L``, gave
++13.6 ps of hold slack at SS and +6.4 ps at FF on ``scan_in[13]`` with the uncertainty
+included (route-4's sign-off run, in the run record "Reset mends: the levels laid out again").
+The two timings differ in that driver. The scan controller must therefore drive the scan
+inputs on ``clk`` through a cell no faster than ``BUFx2_ASAP7_75t_L``, or give them a minimum
+delay of at least 10 ps.
 
 The register port keeps more than 5.6 ns of setup room in its 10 ns period, because its budget
 is 4 ns. ``scan_en`` also has setup and hold arcs to ``clk`` in the views, for its paths into
 the ``clk`` flops. The SDC times ``scan_en`` on ``reg_clk`` and bounds those paths by the
 crossing limit of one core period, so they are not compared with a budget.
 
-The chip's tree must drive ``clk`` into a pin of 13.9 fF (14.4 fF at FF) and ``reg_clk`` into
+The chip's tree must drive ``clk`` into a pin of 14.1 fF (14.6 fF at FF) and ``reg_clk`` into
 2.9 fF (3.1 fF at FF). The views are written without the SDC's driving cell, so their tree
 paths start from a sharp edge at the pin, and a slower edge from the chip's tree adds to them.
 The clock check of the same layout (``make check-clock``), which drives ``clk`` through
-``BUFx2_ASAP7_75t_L`` as the SDC does, measured 259.3 to 309.0 ps at SS over every sink against
-the specification's 350 ps, with 49.7 ps of skew against 80 ps. Against the insertion delay
-budget of 350 ps, the view's 252.0 ps leave 98 ps for the chip's own driver and edge, and the
-check's 309.0 ps leave 41 ps. The chip should check the insertion delay with its own driver, for
+``BUFx2_ASAP7_75t_L`` as the SDC does, measured 266.8 to 315.2 ps at SS over every sink against
+the specification's 350 ps, with 48.3 ps of skew against 80 ps. Against the insertion delay
+budget of 350 ps, the view's 254.2 ps leave 96 ps for the chip's own driver and edge, and the
+check's 315.2 ps leave 35 ps. The chip should check the insertion delay with its own driver, for
 example by timing the tile flat with the netlist and SPEF.
 
 The 1.1 GHz grade
 -----------------
 
 The grade ``sutton_rlx_1100`` (specification, Speed grade of 1.1 GHz) has the same pins, grid,
-scan and clocks as release 1.0, with ``clk`` at 909 ps and every core-clock budget at its share
-of that period: 364 ps on the update lanes, 409 ps on the round handshake and ``rst_n``, 455 ps
-on the frontier lanes and the scan ports. ``make GRADE=1100 views`` builds the same set of
-views as release 1.0 into ``build/views_1100/`` from the grade's layout (flow variant
-``eco_1100``), each Liberty view in a session of its own corner, with the grade's SDC of each
-mode and set-up (its margin table is ``flow/setup_margins_1100.mk``).
+scan and clocks as release 1.0, with ``clk`` at 909 ps and every core-clock budget at its share of
+that period: 364 ps on the update lanes, 409 ps on the round handshake and ``rst_n``, 455 ps on
+the frontier lanes and the scan ports. ``make GRADE=1100 views`` builds the same set of views as
+release 1.0 into ``build/views_1100/`` from the grade's layout, route-1100-2 with its ECO (flow
+variant ``eco_1100``), each Liberty view in a session of its own corner, with the grade's SDC of
+each mode and set-up (its margin table is ``flow/setup_margins_1100.mk``).
 
 The table is ``build/views_1100/sutton_rlx_ports.txt``, read in the same way as the one above;
 budgets are on ``clk`` unless the row names another clock. Release 1.0's rooms are those of the
@@ -360,212 +370,217 @@ table above, against its own budgets.
      - Release 1.0 (SS, FF)
    * - ``clk`` insertion delay, min to max tree path
      -
-     - 192.8 to 251.9
-     - 129.3 to 164.5
+     - 201.0 to 249.5
+     - 131.5 to 163.7
      -
      -
-     - 195.8 to 252.0, 130.3 to 165.9
+     - 201.6 to 254.2, 131.8 to 165.9
    * - ``reg_clk`` insertion delay, min to max tree path
      -
-     - 45.6 to 51.4
-     - 30.5 to 34.6
+     - 45.9 to 50.8
+     - 30.7 to 34.3
      -
      -
-     - 47.4 to 55.0, 31.3 to 37.3
+     - 46.3 to 51.6, 30.9 to 34.8
    * - ``upd_*`` inputs, worst setup
      - 364 max
-     - 195.4
-     - 107.3
-     - +97.7
-     - +273.2
-     - +169.7, +377.6
+     - 190.9
+     - 74.7
+     - +104.6
+     - +306.6
+     - +122.3, +334.7
    * - ``upd_*`` inputs, worst hold
      - 0 min
-     - 146.2
-     - 112.4
-     - +46.6
-     - +16.9
-     - +44.2, +14.1
+     - 152.9
+     - 117.5
+     - +48.0
+     - +14.0
+     - +63.9, +25.7
    * - ``front_ready``, worst setup
      - 455 max
-     - 106.2
-     - 38.9
-     - +95.9
-     - +250.6
-     - +85.6, +266.6
+     - 106.9
+     - 50.1
+     - +97.6
+     - +240.2
+     - +63.2, +270.2
    * - ``front_ready``, worst hold
      - 0 min
-     - 136.7
-     - 99.3
-     - +56.1
-     - +30.0
-     - +61.8, +26.6
+     - 140.2
+     - 104.2
+     - +60.8
+     - +27.3
+     - +96.8, +41.6
    * - ``round_*_valid`` and ``rst_n``, worst setup
      - 409 max
-     - 104.5
-     - 17.4
-     - +143.6
-     - +318.1
-     - +194.7, +365.2
+     - 39.3
+     - -7.5
+     - +211.2
+     - +343.8
+     - +249.3, +389.6
    * - ``round_*_valid`` and ``rst_n``, worst hold
      - 0 min
-     - 156.8
-     - 111.7
-     - +36.0
-     - +17.5
-     - +61.5, +29.7
+     - 142.4
+     - 109.2
+     - +58.6
+     - +22.3
+     - +59.7, +25.6
    * - ``reg_*`` inputs, worst setup
      - 4000 max on ``reg_clk``
-     - 277.9
-     - 143.6
-     - +5670.8
-     - +5821.7
-     - +5642.1, +5803.2
+     - 267.1
+     - 129.6
+     - +5682.1
+     - +5836.1
+     - +5678.9, +5831.5
    * - ``reg_*`` inputs, worst hold
      - 0 min
-     - -0.9
-     - 9.0
-     - +46.5
-     - +21.5
-     - +46.0, +19.8
+     - -2.0
+     - 9.2
+     - +47.9
+     - +21.4
+     - +47.6, +21.4
    * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
      - 455 max
-     - -82.6
-     - -75.3
-     - +284.7
-     - +364.8
-     - +337.4, +413.6
+     - -89.3
+     - -75.1
+     - +293.8
+     - +365.4
+     - +313.6, +405.5
    * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
      - 0 min
-     - 181.0
-     - 114.5
-     - +11.8
-     - +14.8
-     - +15.0, +11.8
+     - 195.5
+     - 123.7
+     - +5.5
+     - +7.8
+     - +5.0, +6.8
    * - ``scan_in[15]`` and ``scan_en``, worst setup
      - 455 max on ``reg_clk``
-     - 245.7
-     - 152.6
-     - +9247.9
-     - +9357.7
-     - +9194.2, +9301.6
+     - 218.8
+     - 141.8
+     - +9275.4
+     - +9368.9
+     - +9206.9, +9314.4
    * - ``scan_in[15]`` and ``scan_en``, worst hold
      - 0 min
-     - 8.8
-     - 3.6
-     - +36.8
-     - +26.9
-     - +35.5, +26.7
+     - 22.9
+     - 15.5
+     - +23.1
+     - +15.1
+     - +46.5, +36.5
    * - ``upd_ready``, latest clock-to-output
      - 364 max
-     - 408.8
-     - 238.0
-     - +329.0
-     - +436.3
-     - +380.6, +486.6
+     - 428.4
+     - 251.2
+     - +317.5
+     - +425.3
+     - +382.1, +484.6
    * - ``upd_ready``, earliest clock-to-output
      - 0 min
-     - 347.8
-     - 210.6
-     - +95.9
-     - +46.1
-     - +119.5, +58.4
+     - 369.0
+     - 225.6
+     - +119.5
+     - +61.9
+     - +127.5, +64.7
    * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
      - 455 max
-     - 453.3
-     - 256.8
-     - +193.5
-     - +326.5
-     - +241.6, +364.0
+     - 474.7
+     - 270.0
+     - +180.3
+     - +315.5
+     - +195.5, +345.4
    * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
      - 0 min
-     - 334.5
-     - 203.9
-     - +82.7
-     - +39.4
-     - +94.4, +46.6
+     - 341.4
+     - 208.5
+     - +91.9
+     - +44.8
+     - +89.2, +43.0
    * - ``round_*_ready``, latest clock-to-output
      - 409 max
-     - 359.1
-     - 213.7
-     - +333.7
-     - +415.5
-     - +389.5, +465.1
+     - 403.6
+     - 237.7
+     - +297.3
+     - +393.8
+     - +355.3, +447.6
    * - ``round_*_ready``, earliest clock-to-output
      - 0 min
-     - 345.5
+     - 343.5
      - 209.9
-     - +93.6
-     - +45.4
-     - +90.8, +43.9
+     - +94.0
+     - +46.2
+     - +88.5, +43.2
    * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
      - 4000 max on ``reg_clk``
-     - 184.4
-     - 100.6
-     - +5861.2
-     - +5930.0
-     - +5854.9, +5927.1
+     - 172.4
+     - 95.0
+     - +5873.5
+     - +5935.7
+     - +5871.2, +5933.8
    * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
      - 0 min
-     - 156.5
-     - 88.2
-     - +105.1
-     - +53.5
-     - +103.5, +51.8
+     - 155.2
+     - 86.8
+     - +104.4
+     - +52.5
+     - +104.4, +52.4
    * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
      - 455 max
-     - 457.9
-     - 272.2
-     - +188.9
-     - +311.1
-     - +259.1, +370.6
+     - 369.7
+     - 222.9
+     - +285.2
+     - +362.7
+     - +314.9, +400.1
    * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
      - 0 min
-     - 324.0
-     - 197.6
-     - +72.1
-     - +33.1
-     - +69.3, +32.5
+     - 326.4
+     - 198.8
+     - +76.9
+     - +35.1
+     - +75.3, +34.0
    * - ``scan_out[15]``, latest clock-to-output
      - 455 max on ``reg_clk``
-     - 228.5
-     - 131.7
-     - +9362.1
-     - +9443.9
-     - +9304.4, +9392.5
+     - 211.6
+     - 122.4
+     - +9379.3
+     - +9453.3
+     - +9341.5, +9413.4
    * - ``scan_out[15]``, earliest clock-to-output
      - 0 min
-     - 222.2
-     - 131.6
-     - +170.8
-     - +97.0
-     - +183.4, +100.2
+     - 207.4
+     - 121.8
+     - +156.6
+     - +87.5
+     - +149.7, +81.9
 
-Every port group of the grade has room at both corners. The clock tree's insertion delay is
-within 5 ps of release 1.0's at each corner. The tightest setup is again on ``front_ready`` at
-SS, with 95.9 ps, 65.9 ps after the uncertainty: the 45 ps that the budget lost was more than
-made up on the data path, which the grade's placement repair took to faster cells. The update
-lanes keep 97.7 ps of setup room at SS, against 169.7 ps on release 1.0: the period is 91 ps shorter,
-the outside delay 36 ps shorter, and their worst setup at the pins 17 ps longer. On hold the scan inputs on ``clk`` keep 11.8 ps
-at SS (3.8 ps after the uncertainty) and the update inputs 16.9 ps at FF.
+Every port group of the grade has room at both corners, but the scan inputs on ``clk`` keep
+less hold room than the uncertainty. The clock tree's insertion delay is within 5 ps of release
+1.0's at each corner. The tightest setup is again on ``front_ready`` at SS, with 97.6 ps,
+67.6 ps after the uncertainty: the 45 ps that the budget lost was more than made up on the data
+path, which the grade's placement repair took to faster cells. The update lanes keep 104.6 ps
+of setup room at SS, against 122.3 ps on release 1.0: the period is 91 ps shorter, the outside
+delay 36 ps shorter, their worst setup at the pins 33 ps shorter and the max tree path 5 ps
+shorter. On hold the scan inputs on ``clk`` keep 5.5 ps at SS and 7.8 ps at FF, 2.5 and 0.2 ps
+short of the uncertainty, and the update inputs 14.0 ps at FF.
 
 With the SDC's derates (``build/views_1100/sutton_rlx_port_derates_slow.txt``, and ``_fast``)
-the worst input setup slack at SS is +54.6 ps on the update lanes and +57.3 ps on
-``front_ready``, and the derates take up to 41.6 ps of it; as for release 1.0, the chip adds that
-margin, since the views carry no derates. With the derates and the uncertainty the least hold
-slack is +2.7 ps at SS and +3.7 ps at FF on the scan inputs on ``clk``, and +5.1 ps at FF on the
-update lanes.
+the worst input setup slack at SS is +54.1 ps on the update lanes and +52.7 ps on
+``front_ready``, and the derates take up to 43.2 ps of it; as for release 1.0, the chip adds that
+margin, since the views carry no derates. With the derates and the uncertainty, and without a
+driver, the least hold slack is -9.9 ps at SS and -3.7 ps at FF on the scan inputs on ``clk``,
+and +1.4 ps at FF on the update lanes. The sign-off timing, with ``BUFx2_ASAP7_75t_L`` at the
+inputs, gave +15.6 ps at SS on ``scan_in[14]`` and +6.3 ps at FF on ``scan_in[8]`` (the grade's
+sign-off run on route-1100-2, in the run record "Reset mends: the levels laid out again"), so
+the scan controller must drive these inputs as for release 1.0.
 
 The low-power derivative
 ------------------------
 
 The derivative ``sutton_rlx_lp`` (specification, Low-power derivative) is release 1.0 with the
-read and write clocks of each SRAM gated per access. It has the same pins, grid, scan, clocks
-and budgets as release 1.0, and its SDC of each mode is release 1.0's. ``make GRADE=lp views``
-builds the same set of views into ``build/views_lp/`` from the derivative's layout (flow variant
-``eco_lp``), each Liberty view in a session of its own corner, with the derivative's set-up (its
-margin table is ``flow/lp/setup_margins.mk``, 120 ps at placement and 40 ps after the clock
-tree).
+read and write clocks of each SRAM gated per access. It has the same pins, grid, scan, clocks and
+budgets as release 1.0, and its SDC of each mode is release 1.0's. ``make GRADE=lp views`` builds
+the same set of views into ``build/views_lp/`` from the derivative's layout, lp-2 with its ECO
+(flow variant ``eco_lp``), each Liberty view in a session of its own corner, with the derivative's
+set-up (its margin table is ``flow/lp/setup_margins.mk``, 120 ps at placement and 40 ps after the
+clock tree).
 
 The table is ``build/views_lp/sutton_rlx_ports.txt``, read in the same way as the first one.
 Budgets are on ``clk`` unless the row names another clock, and release 1.0's rooms are those of
@@ -584,234 +599,239 @@ the first table.
      - Release 1.0 (SS, FF)
    * - ``clk`` insertion delay, min to max tree path
      -
-     - 196.6 to 244.9
-     - 128.1 to 160.4
+     - 189.7 to 238.5
+     - 120.4 to 157.8
      -
      -
-     - 195.8 to 252.0, 130.3 to 165.9
+     - 201.6 to 254.2, 131.8 to 165.9
    * - ``reg_clk`` insertion delay, min to max tree path
      -
-     - 45.6 to 50.6
-     - 30.3 to 34.4
+     - 45.6 to 50.2
+     - 30.3 to 33.8
      -
      -
-     - 47.4 to 55.0, 31.3 to 37.3
+     - 46.3 to 51.6, 30.9 to 34.8
    * - ``upd_*`` inputs, worst setup
      - 400 max
-     - 192.0
-     - 72.1
-     - +163.2
-     - +367.5
-     - +169.7, +377.6
+     - 234.5
+     - 101.2
+     - +127.0
+     - +341.0
+     - +122.3, +334.7
    * - ``upd_*`` inputs, worst hold
      - 0 min
-     - 146.0
-     - 112.5
-     - +50.5
-     - +15.6
-     - +44.2, +14.1
+     - 140.1
+     - 107.5
+     - +49.7
+     - +13.0
+     - +63.9, +25.7
    * - ``front_ready``, worst setup
      - 500 max
-     - 178.1
-     - 71.4
-     - +77.0
-     - +268.2
-     - +85.6, +266.6
+     - 177.3
+     - 70.6
+     - +84.2
+     - +271.6
+     - +63.2, +270.2
    * - ``front_ready``, worst hold
      - 0 min
-     - 132.7
-     - 100.1
-     - +63.8
-     - +28.0
-     - +61.8, +26.6
+     - 101.4
+     - 84.8
+     - +88.3
+     - +35.7
+     - +96.8, +41.6
    * - ``round_*_valid`` and ``rst_n``, worst setup
      - 450 max
-     - 86.2
-     - 2.5
-     - +218.9
-     - +387.1
-     - +194.7, +365.2
+     - 46.6
+     - -7.1
+     - +264.9
+     - +399.3
+     - +249.3, +389.6
    * - ``round_*_valid`` and ``rst_n``, worst hold
      - 0 min
-     - 110.5
-     - 98.8
-     - +86.1
-     - +29.3
-     - +61.5, +29.7
+     - 135.9
+     - 104.3
+     - +53.8
+     - +16.1
+     - +59.7, +25.6
    * - ``reg_*`` inputs, worst setup
      - 4000 max on ``reg_clk``
-     - 280.0
-     - 146.8
-     - +5669.4
-     - +5818.8
-     - +5642.1, +5803.2
+     - 290.1
+     - 153.5
+     - +5659.7
+     - +5812.7
+     - +5678.9, +5831.5
    * - ``reg_*`` inputs, worst hold
      - 0 min
-     - 0.1
-     - 9.3
-     - +45.5
-     - +21.0
-     - +46.0, +19.8
+     - -6.2
+     - 7.3
+     - +51.7
+     - +23.0
+     - +47.6, +21.4
    * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
      - 500 max
-     - -67.8
-     - -69.0
-     - +322.9
-     - +408.7
-     - +337.4, +413.6
+     - -79.7
+     - -71.6
+     - +341.2
+     - +413.9
+     - +313.6, +405.5
    * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
      - 0 min
-     - 195.3
-     - 123.2
-     - +1.2
-     - +4.9
-     - +15.0, +11.8
+     - 181.2
+     - 112.5
+     - +8.5
+     - +8.0
+     - +5.0, +6.8
    * - ``scan_in[15]`` and ``scan_en``, worst setup
      - 500 max on ``reg_clk``
-     - 253.3
-     - 161.7
-     - +9196.0
-     - +9303.9
-     - +9194.2, +9301.6
+     - 249.5
+     - 158.9
+     - +9200.3
+     - +9307.2
+     - +9206.9, +9314.4
    * - ``scan_in[15]`` and ``scan_en``, worst hold
      - 0 min
-     - -5.1
-     - -13.4
-     - +50.7
-     - +43.7
-     - +35.5, +26.7
+     - 20.6
+     - 13.7
+     - +24.9
+     - +16.6
+     - +46.5, +36.5
    * - ``upd_ready``, latest clock-to-output
      - 400 max
-     - 407.1
-     - 239.2
-     - +389.4
-     - +488.9
-     - +380.6, +486.6
+     - 439.0
+     - 257.1
+     - +350.7
+     - +463.3
+     - +382.1, +484.6
    * - ``upd_ready``, earliest clock-to-output
      - 0 min
-     - 350.9
-     - 214.6
-     - +106.0
-     - +54.2
-     - +119.5, +58.4
+     - 381.0
+     - 230.9
+     - +142.5
+     - +73.1
+     - +127.5, +64.7
    * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
      - 500 max
-     - 420.7
-     - 241.8
-     - +275.9
-     - +386.3
-     - +241.6, +364.0
+     - 445.1
+     - 251.0
+     - +244.6
+     - +369.4
+     - +195.5, +345.4
    * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
      - 0 min
-     - 334.5
-     - 201.9
-     - +89.6
-     - +41.5
-     - +94.4, +46.6
+     - 334.1
+     - 202.7
+     - +95.6
+     - +44.9
+     - +89.2, +43.0
    * - ``round_*_ready``, latest clock-to-output
      - 450 max
-     - 375.4
-     - 228.5
-     - +371.2
-     - +449.6
-     - +389.5, +465.1
+     - 392.0
+     - 232.7
+     - +347.7
+     - +437.7
+     - +355.3, +447.6
    * - ``round_*_ready``, earliest clock-to-output
      - 0 min
-     - 358.9
-     - 222.1
-     - +114.0
-     - +61.7
-     - +90.8, +43.9
+     - 339.9
+     - 207.2
+     - +101.4
+     - +49.4
+     - +88.5, +43.2
    * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
      - 4000 max on ``reg_clk``
-     - 209.4
-     - 109.8
-     - +5836.2
-     - +5920.5
-     - +5854.9, +5927.1
+     - 174.5
+     - 95.5
+     - +5871.1
+     - +5934.8
+     - +5871.2, +5933.8
    * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
      - 0 min
-     - 154.7
-     - 86.2
-     - +104.1
-     - +51.9
-     - +103.5, +51.8
+     - 154.9
+     - 86.8
+     - +104.7
+     - +52.9
+     - +104.4, +52.4
    * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
      - 500 max
-     - 380.6
-     - 231.6
-     - +315.9
-     - +396.5
-     - +259.1, +370.6
+     - 366.6
+     - 227.7
+     - +323.1
+     - +392.8
+     - +314.9, +400.1
    * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
      - 0 min
-     - 325.6
-     - 196.8
-     - +80.8
-     - +36.5
-     - +69.3, +32.5
+     - 316.8
+     - 194.1
+     - +78.3
+     - +36.4
+     - +75.3, +34.0
    * - ``scan_out[15]``, latest clock-to-output
      - 500 max on ``reg_clk``
-     - 261.5
-     - 148.7
-     - +9284.1
-     - +9381.6
-     - +9304.4, +9392.5
+     - 220.4
+     - 125.9
+     - +9325.2
+     - +9404.4
+     - +9341.5, +9413.4
    * - ``scan_out[15]``, earliest clock-to-output
      - 0 min
-     - 258.3
-     - 146.1
-     - +207.6
-     - +111.7
-     - +183.4, +100.2
+     - 216.4
+     - 125.6
+     - +166.2
+     - +91.8
+     - +149.7, +81.9
 
-Every port group of the derivative has room at both corners, but the scan inputs on ``clk`` keep
-less hold room than the uncertainty. The clock tree's insertion delay at the pins is within 8 ps
-of release 1.0's at each corner, and its max tree path at SS is 7.1 ps shorter. The tightest
-setup is again on ``front_ready`` at SS, with 77.0 ps, 47.0 ps after the uncertainty, against
-85.6 ps on release 1.0. Its worst setup at the pins is 15.7 ps longer and that of the update
-lanes 13.7 ps longer, and the shorter tree path gives 7.1 ps of this back, which leaves the
-update lanes 163.2 ps against 169.7 ps. The round handshake gains 24.2 ps of setup room and the
-scan inputs on ``clk`` lose 14.5 ps. No output has less than 275.9 ps of setup room or 36.5 ps of
-hold room. On hold the scan inputs on ``clk`` keep 1.2 ps at SS and 4.9 ps at FF, against 15.0
-and 11.8 ps on release 1.0, which is 6.8 and 3.1 ps short of the uncertainty. Their worst hold
-arc at SS, from ``scan_in[1]``, is 14.5 ps longer than release 1.0's. Every other input group
-keeps at least 15.6 ps of hold room (the update lanes at FF).
+Every port group of the derivative has room at both corners, and the scan inputs on ``clk`` keep
+at least the uncertainty as hold room. The clock tree's insertion delay at the pins is within
+16 ps of release 1.0's at each corner, and its max tree path at SS is 15.7 ps shorter. The
+tightest setup is again on ``front_ready`` at SS, with 84.2 ps, 54.2 ps after the uncertainty,
+against 63.2 ps on release 1.0. Its worst setup at the pins is 5.3 ps shorter and that of the
+update lanes 11.0 ps longer, and the shorter tree path adds 15.7 ps to both, which leaves the
+update lanes 127.0 ps against 122.3 ps. The round handshake gains 15.6 ps of setup room and the
+scan inputs on ``clk`` 27.6 ps. No output has less than 244.6 ps of setup room or 36.4 ps of
+hold room. On hold the scan inputs on ``clk`` keep 8.5 ps at SS and 8.0 ps at FF, against 5.0
+and 6.8 ps on release 1.0, which leaves 0.5 ps at SS and none at FF after the uncertainty.
+Their worst hold arc at SS, from ``scan_in[13]``, is 15.5 ps shorter than release 1.0's, and
+their min tree path 11.9 ps shorter. Every other input group keeps at least 13.0 ps of hold
+room (the update lanes at FF).
 
-The derivative's clock check on the same layout (``make GRADE=lp checks``, runs/lp-1.rst)
-measured 259.7 to 302.6 ps at SS over every sink, with 42.8 ps of skew, against 259.3 to
-309.0 ps and 49.7 ps on release 1.0. Its 302.6 ps leave 47 ps of the insertion delay budget of
-350 ps for the chip's own driver and edge, and the view's 244.9 ps leave 105 ps.
+The derivative's clock check on the same layout (``make GRADE=lp checks``, run record "Reset
+mends: the levels laid out again") measured 248.0 to 292.6 ps at SS over every sink, with
+44.6 ps of skew, against 266.8 to 315.2 ps and 48.3 ps on release 1.0. Its 292.6 ps leave 57 ps
+of the insertion delay budget of 350 ps for the chip's own driver and edge, and the view's
+238.5 ps leave 112 ps.
 
 With the SDC's derates (``build/views_lp/sutton_rlx_port_derates_slow.txt``, and ``_fast``)
-the worst input setup slack at SS is +109.7 ps on the update lanes and +25.0 ps on
-``front_ready`` (release 1.0: +121.5 and +38.1 ps), and the derates take up to 41.9 ps of it.
+the worst input setup slack at SS is +72.8 ps on the update lanes and +32.7 ps on
+``front_ready`` (release 1.0: +75.6 and +18.6 ps), and the derates take up to 43.4 ps of it.
 As for release 1.0, the chip adds that margin, since the views carry no derates. On the outputs
-the derates take at most 10.6 ps of setup at SS and 5.6 ps of hold at FF, and all output groups
+the derates take at most 11.4 ps of setup at SS and 4.8 ps of hold at FF, and all output groups
 meet both. With the derates and the uncertainty, and without a driver, all input groups but
-the scan inputs on ``clk`` meet hold, the update lanes with the least slack, +5.9 ps at FF. The
-scan inputs on ``clk`` have -9.9 ps of hold slack at SS and -4.0 ps at FF (+14.2 and +11.8 ps
-without the derates), where release 1.0 kept +2.7 ps at FF.
+the scan inputs on ``clk`` meet hold, ``scan_in[15]`` and ``scan_en`` with the least slack,
++5.0 ps at FF. The scan inputs on ``clk`` have -2.9 ps of hold slack at SS and +1.6 ps at FF
+(+20.6 and +17.2 ps without the derates), where release 1.0 has -9.9 and -4.3 ps.
 
 The sign-off timing drives the inputs through ``BUFx2_ASAP7_75t_L``, as the SDC does, and gave
-+15.7 ps of hold slack at SS and +7.1 ps at FF on ``scan_in[1]`` with the derates and the
-uncertainty (the derivative's sign-off run, runs/lp-1.rst). The two timings differ in that
-driver. The scan controller must therefore drive the scan inputs on ``clk`` through a cell no
-faster than ``BUFx2_ASAP7_75t_L``, or give them a minimum delay of at least 10 ps, where release
-1.0 needs only the minimum delay of 0 ps.
++21.1 ps of hold slack at SS on ``scan_in[13]`` and +8.2 ps at FF on ``scan_in[12]`` with the
+derates and the uncertainty (the derivative's sign-off run on lp-2, in the run record "Reset
+mends: the levels laid out again"). The two timings differ in that driver. The scan controller
+must therefore drive the scan inputs on ``clk`` through a cell no faster than
+``BUFx2_ASAP7_75t_L``, or give them a minimum delay of at least 10 ps, as for release 1.0.
 
 Stepping B0
 -----------
 
-Stepping B0 ``sutton_rlx_b0`` (specification, Stepping B0) is release 1.0's layout with an ECO
-in the register block. For the chip it changes only these:
+Stepping B0 ``sutton_rlx_b0`` (specification, Stepping B0) is release 1.0's design, route-4
+with its ECO, with an ECO in the register block and the signal nets routed again (run record
+"Reset mends: the levels laid out again"). Its views were not written, so the figures below are
+those of release 1.3, B0's ECO on route-3, compared with route-3's views. For the chip B0
+changes only these:
 
 - The LEF pins and the outline are release 1.0's, and the sign-off's frozen check holds ports,
   pins, pin order, outline, the clock tree and the place of every release 1.0 cell outside the
   115 register block gates that the patch replaced.
 - The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b0 views`` writes the same set
   as release 1.0 into ``build/views_b0/``, with release 1.0's SDC of each mode and margin table.
-  Against release 1.0's views, built from its final database in the same way, the LEF and the
+  Against route-3's views, built from its final database in the same way, the LEF and the
   scan chain list are the same byte for byte, the Liberty views have the same 918 pins and 1,515
   arcs, and each figure of the port table moves by 7.7 ps at most. The largest move in the
   Liberty views is on ``upd_vertex[250]``, whose new hold buffer adds 28.3 ps to its setup requirement at SS (12.9 ps
@@ -828,24 +848,26 @@ Stepping B1
 -----------
 
 Stepping B1 ``sutton_rlx_b1`` (specification, Stepping B1) is B0's layout with a register change
-made from B0's spare cells by metal only. For the chip it changes only these:
+made from B0's spare cells by metal only. B1 has no layout with the reset mends yet, so the
+figures below are those of release 1.4, B1's change of release 1.3's B0 layout. For the chip it
+changes only these:
 
 - The LEF, the outline, the pins and every cell and its place are B0's, and so release 1.0's:
   the sign-off's frozen check against B0's final database holds ports, pins, pin order, outline,
   the clock tree and the base layers (every cell in its place, fill too) and the M8, V8 and M9
   straps. B1 needs new masks for M1 to M7 and V1 to V6 only, and none below M1 or above M7.
 - The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b1 views`` writes the same set
-  into ``build/views_b1/``. Against B0's and release 1.0's views the LEF and the scan chain list
+  into ``build/views_b1/``. Against B0's and route-3's views the LEF and the scan chain list
   are the same byte for byte, and the SDC views differ only in the register picked as the
   reference pin of the port delays.
-- ``upd_vertex[250]`` is back to release 1.0's figures: B1 bypasses B0's hold buffer on it, so
+- ``upd_vertex[250]`` is back to route-3's figures: B1 bypasses B0's hold buffer on it, so
   its setup requirement falls by 25.3 to 28.4 ps at SS (12.5 to 13.0 ps at FF) and its hold
-  requirement rises by 24.4 to 27.6 ps (12.2 to 12.6 ps at FF), within 0.1 ps of release 1.0's.
+  requirement rises by 24.4 to 27.6 ps (12.2 to 12.6 ps at FF), within 0.1 ps of route-3's.
   The chip must time this pin again with B1's views.
 - ``round_start_valid`` and ``round_end_valid`` need up to 10.4 ps more setup at SS than in B0
-  (17.9 ps more than release 1.0), because the round control's ``end_without_start`` now also
+  (17.9 ps more than route-3), because the round control's ``end_without_start`` now also
   reaches the register block. The round handshake group's input setup room is +176.7 ps at SS
-  and +355.8 ps at FF (B0 +187.0 and +361.6, release 1.0 +194.7 and +365.2). No other figure of
+  and +355.8 ps at FF (B0 +187.0 and +361.6, route-3 +194.7 and +365.2). No other figure of
   the port table moves by more than 1 ps from B0's.
 - Registers: ID reads 0x524C5803, and a CONTROL.CLEAR keeps the events of its own edge in
   MISROUTED_COUNT, DROPPED_COUNT and STATUS bits 4 to 7 (interface note, Register port).
@@ -905,12 +927,12 @@ tile's own 3% together: with the tile at its limit of 3%, the chip's grid and bu
 remains of the budget; the tile's measured 1.34% leaves more, but only the 3% is committed.
 The straps must be fed along their length, as the analysis assumes, not from one end.
 
-On the low-power derivative's layout (flow variant ``eco_lp``), the derivative's sign-off run
-(runs/lp-1.rst) gave a static drop of 0.93% on VDD (6.48 mV at the SRAM of bank 2) and 0.97% on
-VSS (6.78 mV at the SRAM of bank 1), against 1.28% and 1.34% on release 1.0. The tile drew the
-derivative's workload power of 76.78 mW (release 1.0: 98.70 mW), which counts the same 5 mW for
-each SRAM. The chip's grid budget keeps the same assumption as for release 1.0, because the tile
-still commits 3% on each rail.
+On the low-power derivative's earlier layout lp-1 (flow variant ``eco_lp``), the derivative's
+sign-off run (runs/lp-1.rst) gave a static drop of 0.93% on VDD (6.48 mV at the SRAM of bank 2)
+and 0.97% on VSS (6.78 mV at the SRAM of bank 1), against 1.28% and 1.34% on release 1.0. The tile
+drew the derivative's workload power of 76.78 mW (release 1.0: 98.70 mW), which counts the same 5
+mW for each SRAM. The chip's grid budget keeps the same assumption as for release 1.0, because the
+tile still commits 3% on each rail.
 
 Hand-off views
 --------------
@@ -989,9 +1011,9 @@ and copies the set-up under ``build/views/setup/``. The Liberty views are writte
      - One table for SS and FF
      - Per-layer R and C for every estimate before extraction
    * - ``setup/rc_fit/rc_fit.rpt``
-     - ``scripts/rc_fit`` on the released layout, run by ``make views``
+     - ``scripts/rc_fit`` on the final layout, run by ``make views``
      - One table for SS and FF
-     - Correlation of ``layer_rc.tcl`` with extraction on the released layout, and a refit
+     - Correlation of ``layer_rc.tcl`` with extraction on the final layout, and a refit
        beside it (``setup/rc_fit/refit_layer_rc.tcl``)
    * - ``setup/setup_margins.mk``
      - ``scripts/margin_table --write`` on route-3 with its ECO, copied from
@@ -999,7 +1021,7 @@ and copies the set-up under ``build/views/setup/``. The Liberty views are writte
      - SS
      - Setup margin per stage: 85 ps at placement and 35 ps after the clock tree
    * - ``setup/margin_table/margin_table.rpt``
-     - ``scripts/margin_table`` on the released layout, run by ``make views``
+     - ``scripts/margin_table`` on the final layout, run by ``make views``
      - SS
      - Stage slack against signed-off slack on the worst 1,000 endpoints, and the check of the
        post-tree slack against the table
@@ -1013,9 +1035,9 @@ synthesis only, so that timing repair alone brings it in; the cap is held by the
 added pattern and the second hold buffer ``BUFx2_ASAP7_75t_L``.
 
 The specification says how a block on this flow uses each stage's margin (Timing budget). On
-the released layout the fitted table estimates the 5,446 nets over 20 um with a mean
-capacitance error of +3.04%, and 72.2% of them within 15%, against the targets of 5% and
-90%; a refit on the same layout reaches 72.9%. The spread target is missed (``signoff/pending``).
+route-4 with its ECO the fitted table estimates the 5,434 nets over 20 um with a mean
+capacitance error of +2.76%, and 73.1% of them within 15%, against the targets of 5% and
+90%; a refit on the same layout reaches 73.9%. The spread target is missed (``signoff/pending``).
 
 Starting the next block
 -----------------------

@@ -454,9 +454,10 @@ Stepping B0
 
 Stepping B0 (``sutton_rlx_b0``, release 1.3) is release 1.0 with one change to the register
 block, made as an ECO on release 1.0's layout (``flow/b0/``), so that everything the change does
-not touch keeps its signed-off placement, routing and timing. It is built by ``make GRADE=b0``
-and signed off by ``signoff/sutton_rlx_b0.toml`` with its own design description
-(``design_b0.json``).
+not touch keeps its signed-off placement and clock tree. The signal nets are routed again over
+the whole block, because the patch's nets could not be routed around the old wires. It is built
+by ``make GRADE=b0`` and signed off by ``signoff/sutton_rlx_b0.toml`` with its own design
+description (``design_b0.json``).
 
 - The change. MISROUTED_COUNT and DROPPED_COUNT wrap at 2^32 in releases 1.0 to 1.2, so a
   count taken over a long run can read as a small one. In B0 both saturate at 0xFFFFFFFF and
@@ -497,12 +498,13 @@ cells, connected by new wires (``flow/b1/``). It is built by ``make GRADE=b1`` a
   (CLEAR AND event), since B0's is 0 whenever CLEAR acts and CLEAR never acts in a core reset.
   Bits 4 to 31 do not change, and read data bit 0 gains the ID select.
 - The patch. ``flow/b1/clear_keeps_events.eco`` lists 30 gates in the spare cells' types, each
-  naming the nets of B0's final netlist that it connects (found by ``flow/b1/find_terms.py``):
+  naming the nets of release 1.3's B0 netlist that it connects (found by ``flow/b1/find_terms.py``):
   29 for the change and one buffer that takes half the loads of a net near its slew limit.
   ``flow/b1/eco_map.py`` puts each gate on the nearest free spare of its type, and the stage
   ``flow/b1/eco_stage.tcl`` connects them, proves the patched netlist against B1's synthesis,
   then routes the changed nets and extracts. B0's hold buffer on ``upd_vertex[250]`` is bypassed
-  by metal and becomes a spare buffer.
+  by metal and becomes a spare buffer. B0's layout with the reset mends has other gates and
+  spares, so this patch does not apply to it, and B1 has no layout with the mends yet.
 
 Power
 -----

@@ -278,3 +278,43 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,682
      - release-1.4.rst
+   * - route-4 (release 1.0's design with the reset mends, and its ECO)
+     - 481c45d
+     - GDS, signed off
+     - +1.4 (sign-off +1.4)
+     - 0
+     - +6.5 (sign-off +6.4)
+     - 0
+     - 0
+     - 8,633
+     - reset-mends.rst
+   * - route-1100-2 (the grade with the reset mends, and its ECO)
+     - 481c45d
+     - GDS, signed off
+     - +7.2 (sign-off +7.2)
+     - 0
+     - +5.6 (sign-off +5.5)
+     - 0
+     - 20 router markers left by the ECO
+     - 8,660
+     - reset-mends.rst
+   * - lp-2 (the derivative with the reset mends, and its ECO)
+     - 481c45d
+     - GDS, signed off
+     - +8.6 (sign-off +8.6)
+     - 0
+     - +6.2 (sign-off +6.2)
+     - 0
+     - 121 router markers left by the ECO
+     - 8,613
+     - reset-mends.rst
+   * - b0-2 (B0's ECO on route-4, signal nets routed again)
+     - 481c45d, stage of bbdc214
+     - ECO on route-4's GDS, signed off
+     - +5.3 (sign-off +3.8)
+     - 0
+     - -0.0 (sign-off +5.8)
+     - not recorded
+     - 0 (attempts 1 to 3, routed around the old wires: 93 to 109 router markers)
+     - 8,691
+     - reset-mends.rst

@@ -2,51 +2,51 @@ name,figure,value
 sutton_rlx,bench_ingress_to_write_cycles,8
 sutton_rlx,bench_peak_updates_per_cycle,8
 sutton_rlx,bench_sustained_updates_per_cycle,4.978
-sutton_rlx,cell_area_um2,8619.08
+sutton_rlx,cell_area_um2,8632.51
 sutton_rlx,core_area_um2,24488.8
 sutton_rlx,die_area_um2,25859.6
-sutton_rlx,excepted_endpoints,21000
+sutton_rlx,excepted_endpoints,21012
 sutton_rlx,exceptions,9
-sutton_rlx,hold_slack_ns,0.006088
+sutton_rlx,hold_slack_ns,0.006408
 sutton_rlx,max_delays_ns,1
 sutton_rlx,period_ns,1
-sutton_rlx,power_mw,98.7038
-sutton_rlx,setup_slack_ns,0.010498
-sutton_rlx,synth_cells,59922
-sutton_rlx,timed_endpoints,53833
-sutton_rlx,wire_length_um,413047
+sutton_rlx,power_mw,98.6966
+sutton_rlx,setup_slack_ns,0.001368
+sutton_rlx,synth_cells,59982
+sutton_rlx,timed_endpoints,53863
+sutton_rlx,wire_length_um,414895
 sutton_rlx_1100,bench_ingress_to_write_cycles,8
 sutton_rlx_1100,bench_peak_updates_per_cycle,8
 sutton_rlx_1100,bench_sustained_updates_per_cycle,4.949
-sutton_rlx_1100,cell_area_um2,8633.12
+sutton_rlx_1100,cell_area_um2,8660.3
 sutton_rlx_1100,core_area_um2,24488.8
 sutton_rlx_1100,die_area_um2,25859.6
-sutton_rlx_1100,excepted_endpoints,21000
+sutton_rlx_1100,excepted_endpoints,21012
 sutton_rlx_1100,exceptions,9
-sutton_rlx_1100,hold_slack_ns,0.005745
+sutton_rlx_1100,hold_slack_ns,0.005478
 sutton_rlx_1100,max_delays_ns,0.909
 sutton_rlx_1100,period_ns,0.909
-sutton_rlx_1100,power_mw,107.714
-sutton_rlx_1100,setup_slack_ns,0.032579
-sutton_rlx_1100,synth_cells,59922
-sutton_rlx_1100,timed_endpoints,53833
-sutton_rlx_1100,wire_length_um,415520
+sutton_rlx_1100,power_mw,107.702
+sutton_rlx_1100,setup_slack_ns,0.007191
+sutton_rlx_1100,synth_cells,59982
+sutton_rlx_1100,timed_endpoints,53863
+sutton_rlx_1100,wire_length_um,411713
 sutton_rlx_b0,bench_ingress_to_write_cycles,8
 sutton_rlx_b0,bench_peak_updates_per_cycle,8
 sutton_rlx_b0,bench_sustained_updates_per_cycle,4.978
-sutton_rlx_b0,cell_area_um2,8681.72
+sutton_rlx_b0,cell_area_um2,8691.44
 sutton_rlx_b0,core_area_um2,24488.8
 sutton_rlx_b0,die_area_um2,25859.6
-sutton_rlx_b0,excepted_endpoints,21000
+sutton_rlx_b0,excepted_endpoints,21012
 sutton_rlx_b0,exceptions,9
-sutton_rlx_b0,hold_slack_ns,0.005978
+sutton_rlx_b0,hold_slack_ns,0.00577
 sutton_rlx_b0,max_delays_ns,1
 sutton_rlx_b0,period_ns,1
-sutton_rlx_b0,power_mw,98.7081
-sutton_rlx_b0,setup_slack_ns,0.010085
-sutton_rlx_b0,synth_cells,59926
-sutton_rlx_b0,timed_endpoints,53833
-sutton_rlx_b0,wire_length_um,415394
+sutton_rlx_b0,power_mw,98.6868
+sutton_rlx_b0,setup_slack_ns,0.003813
+sutton_rlx_b0,synth_cells,59979
+sutton_rlx_b0,timed_endpoints,53863
+sutton_rlx_b0,wire_length_um,415330
 sutton_rlx_b1,bench_ingress_to_write_cycles,8
 sutton_rlx_b1,bench_peak_updates_per_cycle,8
 sutton_rlx_b1,bench_sustained_updates_per_cycle,4.978
@@ -66,16 +66,16 @@ sutton_rlx_b1,wire_length_um,415826
 sutton_rlx_lp,bench_ingress_to_write_cycles,8
 sutton_rlx_lp,bench_peak_updates_per_cycle,8
 sutton_rlx_lp,bench_sustained_updates_per_cycle,4.978
-sutton_rlx_lp,cell_area_um2,8602.71
+sutton_rlx_lp,cell_area_um2,8613.02
 sutton_rlx_lp,core_area_um2,24488.8
 sutton_rlx_lp,die_area_um2,25859.6
-sutton_rlx_lp,excepted_endpoints,21032
+sutton_rlx_lp,excepted_endpoints,21044
 sutton_rlx_lp,exceptions,9
-sutton_rlx_lp,hold_slack_ns,0.006218
+sutton_rlx_lp,hold_slack_ns,0.006203
 sutton_rlx_lp,max_delays_ns,1
 sutton_rlx_lp,period_ns,1
-sutton_rlx_lp,power_mw,76.7752
-sutton_rlx_lp,setup_slack_ns,0.003143
-sutton_rlx_lp,synth_cells,60023
-sutton_rlx_lp,timed_endpoints,53881
-sutton_rlx_lp,wire_length_um,416054
+sutton_rlx_lp,power_mw,76.7099
+sutton_rlx_lp,setup_slack_ns,0.00862
+sutton_rlx_lp,synth_cells,60122
+sutton_rlx_lp,timed_endpoints,53911
+sutton_rlx_lp,wire_length_um,410774

@@ -1,0 +1,453 @@
+Reset mends: the levels laid out again
+======================================
+
+Two reset faults were found in the RTL that all five levels share, and both are mended in
+commit 481c45d. Release 1.0's design, the grade and the derivative were then laid out again from
+synthesis with the RTL, constraints and flow of that commit (route-4, route-1100-2 and lp-2), and
+each gave ``SIGNOFF PASS``. Stepping B0's ECO on route-4's final database routed only once its
+signal nets were routed again over the whole block (b0-2). B1 has no layout with the mends
+yet.
+
+Faults and mends
+----------------
+
+A start and an end held together through a core reset hung the round. In the first IDLE cycle
+after the reset ``round_start_ready`` is still low, so the start did not transfer and
+``idle_end = in_idle & end_pending & ~start_taken`` answered the end as an end without start.
+The start then opened RELAX and no end followed. The round control now answers an end in IDLE
+only while ``round_start_valid`` is low (``rtl/sutton_round.sv``).
+
+At power-up the register front end's request level and request fields are unknown until
+``reg_rst_n`` acts, at its third ``reg_clk`` edge (up to 30 ns in), while the core leaves its
+own reset about 10 ns in. The core could therefore execute a request that nobody made, such as
+a CONTROL.INIT that swallows the host's VERTEX_BASE and VERTEX_COUNT writes. The register block
+now serves no request at the 63 ``clk`` edges after it leaves reset (``rtl/sutton_regs.sv`` and
+the steppings' copies). A request that arrives during the reset or the hold-off waits and
+completes after it, as before.
+
+Tests on the unmended RTL
+-------------------------
+
+The new cases were run with the tests of 481c45d on the RTL of its parent f2a6995, and again on
+481c45d. The top-level bench's ``reset_core`` run was built as the command's bench group builds
+it (its Verilator flags, file order and clock-gate model) and run alone with ``+test=reset_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL of f2a6995
+     - RTL of 481c45d
+   * - ``make xcheck``, every ``GRADE``
+     - ``XCHECK FAIL: 22 unknown or wrong outputs``, all in ``core_first``
+     - ``XCHECK PASS``
+   * - ``make regs-unit``, ``make regs-unit-b1``
+     - ``REGS_UNIT FAIL``: access at edge 17 inside a core reset or its hold-off
+     - ``REGS_UNIT PASS``, 823 and 1,040 reads checked
+   * - ``reset_core``, release 1.0 and B1
+     - ``BENCH FAIL 10 errors in test reset_core``
+     - ``BENCH PASS``, 39,670 cycles
+
+The first lines of the four-state check show the control outputs unknown from 12 ns::
+
+    XCHECK core_first unknown at 12000: upd_ready xxxxxxxx front_valid 0000 start_ready x end_ready 0 scan_out 0000000000000000
+
+The bench stops at ten errors, and on the fully unmended RTL all ten come from the hold-off
+check, before the case with the start and the end is reached::
+
+    ERROR at 990.840 ns: write in the first cycle after a core reset acknowledged at 980.840 ns, hold-off ends at 996.500 ns
+
+With only ``sutton_round.sv`` unmended, the same run fails in that case::
+
+    ERROR at 33482.000 ns: start and end held from cycle -1 after a core reset: end answered as an end without start
+    ERROR at 33560.840 ns: start and end held from cycle -1 after a core reset: ROUND 00000000 after the round, expected 00000001
+    ERROR at 33620.840 ns: start and end held from cycle -1 after a core reset: STATUS 00000141 has the end-without-start flag
+
+The four-state check sees only the register fault: it passes with only ``sutton_round.sv``
+unmended and fails the same with only the register files unmended. The unit bench's first
+failure on the unmended files is the power-up read at edge 17, ahead of its own
+``access_after_reset`` case. A copy of the bench outside the repository that goes on after a
+failure showed that case failing too (access at edge 6507, first allowed edge 6552).
+
+Release 1.0's design: route-4
+------------------------------
+
+``make eco`` ran the flow of release 1.0 on the mended RTL from synthesis to its timing ECO, on
+8 threads, with nothing else changed. Sign-off counts 59,982 synthesized cells (59,922 on
+route-3), and placement gave 58,455 cells at 44.0% utilization with setup +1.3 ps at SS. The
+tree inserted 1,329 hold buffers and global routing 234 more, and detailed routing ended with
+0 violations. The ECO stage found 57 pins over their slew limit on the routed run's SPEF and
+added 7 cells (4 slew buffers and 3 hold buffers, two of them in the round control), and its
+detailed route was clean::
+
+    eco before: setup at slow 1.4 ps
+    eco before: hold at fast 4.2 ps
+    eco before: 57 pins over their slew limit, 0 over their capacitance limit
+    eco extracted: setup at slow 1.4 ps
+    eco extracted: hold at fast 6.5 ps
+
+The register block and round control were placed in the north-west corner, where route-3 had
+them between the north SRAMs (``route-4.png``).
+
+.. image:: route-4.png
+
+The first sign-off run failed in its faults group alone. The margin table's fault copies a
+tight table over the frozen one, and its clean run, ``make margin-table`` on the frozen table,
+already failed on route-4 (below). The fault now plants its table in a copy of a table that the
+layout meets (``tests/cases/loose_margins.mk``). The second run, ``signoff run
+signoff/sutton_rlx.toml -j 6 --record`` (35.3 minutes, beside other runs), printed::
+
+    SIGNOFF PASS sutton_rlx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The flow's final report, which times the flow's own SDC, reads -0.9 ps of hold at FF on
+``scan_in[13]`` to ``g_bank[1].u_merge/first_vertex[7]``'s scan input, where sign-off's modes
+read +6.4 ps. Sign-off's figure is the one that counts, and the difference was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3 (release 1.0)
+     - route-4
+     - Source
+   * - Setup at SS
+     - +10.5 ps
+     - +1.4 ps, grant loop (lane 2 ``head_valid`` to lane 6 ``head_distance[21]``)
+     - sign-off
+   * - Hold at FF
+     - +6.1 ps
+     - +6.4 ps, ``scan_in[13]``
+     - sign-off
+   * - Setup at TT, FF
+     - not recorded here
+     - +148.8 ps, +227.6 ps
+     - sign-off
+   * - Power on the workload (TT)
+     - 98.70 mW
+     - 98.70 mW
+     - sign-off
+   * - IR drop, VDD and VSS
+     - 1.28%, 1.34%
+     - 1.28%, 1.34%
+     - sign-off
+   * - Mutants, coverage
+     - 28 of 30, 20 of 20; 99.79%, 99.52%
+     - 28 of 30, 20 of 20; 99.79%, 99.53%
+     - sign-off
+   * - Bench: sustained, peak, latency
+     - 4.978, 8.0, 8
+     - 4.978, 8.0, 8
+     - sign-off
+   * - Cells, SLVT share, utilization
+     - 60,486, 1.01%, 44.9%
+     - 60,650, 0.99%, 44.96%
+     - ``make check-cells``
+   * - Skew, insertion delay
+     - 49.7 ps, 309.0 ps
+     - 48.3 ps, 315.2 ps
+     - ``make check-clock``
+   * - Idle standard-cell power
+     - 2.88%
+     - 2.84% (0.815 of 28.728 mW)
+     - ``make idle-power``
+   * - Scan chains
+     - 16, longest 672
+     - 16, longest 673 (the hold-off count adds six flops)
+     - ``make scan-shift``
+   * - RC fit: mean, nets within 15%
+     - +3.04%, 72.2% of 5,446
+     - +2.76%, 73.1% of 5,434 (spread missed)
+     - ``make rc-fit``
+
+The grade and the derivative: route-1100-2 and lp-2
+---------------------------------------------------
+
+``make GRADE=1100 eco`` and ``make GRADE=lp eco`` ran the flows of releases 1.1 and 1.2 on the
+mended RTL, with floorplan, placement and the tree on 4 threads and the rest on 8. The grade's
+first ECO was stopped by the kernel's out-of-memory killer in detailed routing, with three
+ECO stages and a sign-off run side by side (14 GB each), and ran again alone.
+
+Both ECO stages ended their detailed route with violations that two more rounds of routing
+did not remove, and went on, as the stage is written to::
+
+    eco: WARNING detailed route left violations on 38 nets: {active\[893\]} {g_lane\[0\].u_ingress/_0147_} ...
+    eco: WARNING detailed route left violations on 56 nets: VDD VSS {active\[118\]} {active\[151\]} ...
+
+The router's last report lists 20 markers on the grade (19 shorts) and 121 on the derivative
+(39 shorts, 64 end-of-line rules on M2). Sign-off's DRC deck, on its 58 sampled windows, found
+no rule beyond the classes that stock blocks break, and LVS passed on both. Whether the router's
+markers are errors of the drawn layout was not settled, and it stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1100 (release 1.1)
+     - route-1100-2
+     - lp-1 (release 1.2)
+     - lp-2
+     - Source
+   * - Verdict
+     - PASS, 29
+     - PASS, 29
+     - PASS, 29
+     - PASS, 29
+     - sign-off with ``--record``
+   * - Setup at SS
+     - +32.6 ps
+     - +7.2 ps (``u_round/phase[2]`` to a bitmap flag)
+     - +3.1 ps
+     - +8.6 ps (grant loop)
+     - sign-off
+   * - Hold at FF
+     - +5.7 ps
+     - +5.5 ps (``upd_distance[196]``)
+     - +6.2 ps
+     - +6.2 ps
+     - sign-off
+   * - Power on the workload (TT)
+     - 107.71 mW
+     - 107.70 mW
+     - 76.78 mW
+     - 76.71 mW
+     - sign-off
+   * - IR drop, VDD and VSS
+     - 1.40%, 1.46%
+     - 1.40%, 1.46%
+     - 0.93%, 0.97%
+     - 0.92%, 0.97%
+     - sign-off
+   * - Bench: sustained, peak, latency
+     - 4.949, 8.0, 8
+     - 4.949, 8.0, 8
+     - 4.978, 8.0, 8
+     - 4.978, 8.0, 8
+     - sign-off
+   * - Mutants
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - sign-off
+   * - Skew, insertion delay
+     - 54.7, 309.3 ps
+     - 44.1, 310.6 ps
+     - 42.8, 302.6 ps
+     - 44.6, 292.6 ps
+     - ``make check-clock``
+   * - SLVT share of cells
+     - 1.20% of 60,565
+     - 1.28% of 60,918
+     - 1.02% of 60,530
+     - 1.01% of 60,549
+     - ``make check-cells``
+   * - Idle standard-cell power
+     - 2.80%
+     - 2.82% (0.891 of 31.668 mW)
+     - 2.98%
+     - 2.82% (0.802 of 28.416 mW)
+     - ``make idle-power``
+   * - RC fit: mean, nets within 15%
+     - +2.79%, 71.3%
+     - +3.41%, 71.1% of 5,344
+     - +3.19%, 71.9%
+     - +3.33%, 70.9% of 5,408
+     - ``make rc-fit``
+   * - SRAM clock pins on the workload
+     -
+     -
+     - ``rclk`` 11.56, ``wclk`` 2.41 mW
+     - ``rclk`` 11.56, ``wclk`` 2.41 mW
+     - ``make GRADE=lp tree-power`` with the final SPEF
+   * - Same function as release 1.0
+     -
+     -
+     - 12 runs, 378,110 cycles
+     - 12 runs, 396,430 cycles, 5,393,385 values equal
+     - ``make trace-compare``
+   * - Leakage of the cells at SS, TT
+     - 537.0, 60.32 uW
+     - 538.3, 60.80 uW
+     - 527.9, 59.18 uW
+     - 524.2, 58.71 uW
+     - ``scripts/leakage.tcl``
+
+Margin tables against runs that they did not come from
+------------------------------------------------------
+
+Each level's margin table was frozen before these runs (``scripts/margin_table --write`` now
+refuses an existing table), and each new run was checked against it with ``make margin-table``
+(the worst 1,000 endpoints at sign-off, post-CTS slack less signed-off slack)::
+
+    route-4       MARGIN_TABLE FAIL post-CTS slack of the worst 1000 endpoints at most 81.1 ps above signed-off slack (margin 35 ps), mean 9.2
+    route-1100-2  MARGIN_TABLE PASS post-CTS slack of the worst 1000 endpoints at most 74.9 ps above signed-off slack (margin 75 ps), mean 16.9
+    lp-2          MARGIN_TABLE FAIL post-CTS slack of the worst 1000 endpoints at most 49.7 ps above signed-off slack (margin 40 ps), mean 7.9
+
+On route-4 one endpoint, bitmap flag ``g_slice[2].bits[46]``, stands at 81.1 ps, and the next
+ones at 42.5 ps and below (lane 4 and 5 ``slot_vertex`` bits, bank 0's ``out_distance``). The
+tables of release 1.0 and of the derivative therefore do not hold for a second run of the same
+flow, and the grade's holds by 0.1 ps. The tables stay as frozen, and the misses are listed in
+``signoff/pending``. The grade's earlier run route-1100, built with release 1.0's 35 ps after the
+tree, reached 73.4 ps, a miss of the table that it was built with. B0 and B1 keep release 1.0's
+placement and tree, so ``make GRADE=b0 margin-table`` and ``make GRADE=b1 margin-table`` now fail
+as missed.
+
+Stepping B0: b0-2
+-----------------
+
+``make GRADE=b0 eco`` synthesized B0's RTL (``ECO_CONES PASS 67 register inputs changed, 223
+cells in the patch``; the patch removes 111 cells and adds 223), patched route-4's final
+database and added 550 spare cells in 50 groups. Its detailed route, which routes the changed
+nets around the old wires, did not converge. Three attempts were made from the same patched
+placement but the third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Router markers at the end
+   * - 1
+     - the stage as it was: three rounds, each routing the violating nets again
+     - 109 on 88 nets in every round
+   * - 2
+     - later rounds also route again every net on a cell within 1.5 um of a marker (2,780 nets)
+     - 109
+   * - 3
+     - two sites of padding, in place of one, beside every patch and spare cell
+     - 93
+   * - 4
+     - attempt 3's placement; every signal wire but the clock tree's removed, and global and
+       detailed routing on the whole block
+     - 0
+
+Of attempt 1's 101 markers in the report, 60 lie on spare groups' tie nets, which join the
+inputs of each spare cell in dense areas, and the rest among the patch cells in the north-west
+corner, where route-4 placed the register block at 61% density. Each marker stayed put through
+64 iterations and through the wider rip-up. Attempt 4 was first tried outside the flow on
+attempt 3's patched database (0 markers, setup +4.6 ps and hold +6.0 ps after extraction) and
+then made the stage: ``flow/b0/eco_patch.tcl`` keeps two sites of padding and writes
+``5_4_eco_placed.odb``, and ``flow/b0/eco_route.tcl`` removes the wires of 60,784 signal nets
+and routes the block again. The patched database of the flow equals attempt 3's by ``sha1sum``.
+Detailed routing took about 22 minutes on 8 threads::
+
+    eco_b0: wires of 60784 signal nets removed
+    eco_b0: detailed route clean
+    eco_b0 extracted: setup at slow 5.3 ps
+    eco_b0 extracted: hold at fast -0.0 ps
+    eco_b0 extracted: 0 pins over their slew limit, 0 over their capacitance limit
+
+The stage's hold figure is its own timing of the functional SDC, and sign-off's is below. B0
+keeps route-4's placement and clock tree, but not its signal routing, so the sign-off's frozen
+check holds ports, pins, pin order, outline, the clock tree and placement.
+
+.. image:: route-b0-2.png
+
+Spare cells are black and the patch's cells red (``make GRADE=b0 b0-picture``).
+
+``signoff run signoff/sutton_rlx_b0.toml -j 10 --record`` (26.9 minutes) printed::
+
+    SIGNOFF PASS sutton_rlx_b0: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with ``[frozen]`` against route-4's final database: 781 cells added (223 patch cells, 550
+spares and 8 repair buffers), 111 removed, 0 resized, 0 moved, 45,231 nets rerouted. The
+``[frozen]`` reason in ``signoff/sutton_rlx_b0.toml`` now counts 111 removed gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b0-1 (release 1.3)
+     - b0-2
+     - Source
+   * - Setup at SS
+     - +10.1 ps
+     - +3.8 ps (``front_ready[2]``)
+     - sign-off
+   * - Hold at FF
+     - +6.0 ps
+     - +5.8 ps (``scan_in[13]``)
+     - sign-off
+   * - Changed cones, setup SS / hold FF
+     - +209.7 / +32.8 ps
+     - +198.5 / +32.0 ps
+     - ``make GRADE=b0 cone-slack``
+   * - Frozen: cells added, removed, nets rerouted
+     - 824, 115, 715
+     - 781, 111, 45,231
+     - sign-off
+   * - Power on the workload, IR drop
+     - 98.708 mW, 1.34%
+     - 98.687 mW, 1.34%
+     - sign-off
+   * - Skew, insertion delay
+     - 48.5, 310.6 ps
+     - 43.7, 312.2 ps
+     - ``make GRADE=b0 check-clock``
+   * - SLVT share, idle power
+     - 0.99%, 2.89%
+     - 0.99% of 61,320, 2.84%
+     - ``make GRADE=b0 check-cells idle-power``
+   * - Spares
+     - 616 in 56 groups (1.02%)
+     - 550 in 50 groups (0.91%), worst distance 29.2 um
+     - ``make GRADE=b0 spare-inventory``
+   * - Mutants, coverage
+     - 28 of 30, 20 of 20; 99.79%, 98.59%
+     - 28 of 30, 20 of 20; 99.79%, 98.61%
+     - sign-off
+   * - RC fit
+     - 72.1% within 15%
+     - +3.21%, 74.0% of 5,399 (spread missed)
+     - ``make GRADE=b0 rc-fit``
+
+``make GRADE=b0 -k checks`` passed every check but the RC fit and the margin table, which
+fails as missed.
+
+Stepping B1
+-----------
+
+B1 has no layout with the mends. Its metal-only patch ``flow/b1/clear_keeps_events.eco`` names
+the nets of release 1.3's B0 netlist, and a patch for b0-2's netlist, whose synthesized gates and
+spare cells differ, has not been written. Release 1.4 builds at de0f6b8.
+
+Releases 1.3 and 1.4 still build at their release commits (a3d887a and de0f6b8), and carry both
+reset faults. The top-level bench and the register block's unit bench run on B0's and B1's
+mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B0
+     - B1
+   * - Top-level bench (``signoff run ... --only lock,design,bench``)
+     - 16 of 16, 4.978 and 8.0 updates a cycle, 8 cycles
+     - 16 of 16, the same figures (``make bench-b1``, now in ``make ci``)
+   * - Unit bench and its mutants
+     - ``REGS_UNIT PASS``, 823 reads; 10 of 10 caught
+     - ``REGS_UNIT PASS``, 1,040 reads; 22 of 22 caught
+   * - Four-state check of the level's own synthesized netlist
+     - ``XCHECK PASS`` on ``base_b0``
+     - ``XCHECK PASS`` on ``base_b1``
+
+What was not run
+----------------
+
+- B1 has no layout with the mends, so it has no sign-off run, own checks on a layout or views.
+  ``make GRADE=b1 b1-patch`` on b0-2 stops at once (``ECO_MAP FAIL no pin
+  u_regs/eco_b0_cell_12/B``), because the patch names release 1.3's B0 netlist.
+- B0's views were not written.
+- The router's markers left by the grade's and the derivative's ECO were not compared with the
+  drawn layout beyond sign-off's sampled DRC windows and LVS.
+- The flow's final report and sign-off disagree on route-4's hold at ``scan_in[13]`` (-0.9 and
+  +6.4 ps), and the cause was not traced.
+- ``make views`` ran on route-4, route-1100-2 and lp-2, and the integration notes' port figures
+  come from them. Timed by the views with the derates and no input driver, the scan inputs on
+  ``clk`` miss hold by up to 9.9 ps at SS on route-4, so the notes ask for a driver no faster
+  than ``BUFx2_ASAP7_75t_L`` or 10 ps of minimum delay.
+- The top-level bench stops at ten errors, so on the fully unmended RTL it never reaches the
+  case with the start and the end; that case was seen to fail with only ``sutton_round.sv``
+  unmended. The four-state check sees the register fault only as unknown outputs, and the
+  top-level bench checks only that no access completes before the hold-off ends, while the unit
+  bench checks its exact length of 63 edges. No mutant of the hold-off length was added.
