@@ -298,8 +298,8 @@ Stepping B0: b0-2
 ``make GRADE=b0 eco`` synthesized B0's RTL (``ECO_CONES PASS 67 register inputs changed, 223
 cells in the patch``; the patch removes 111 cells and adds 223), patched route-4's final
 database and added 550 spare cells in 50 groups. Its detailed route, which routes the changed
-nets around the old wires, did not converge. Three attempts were made from the same patched
-placement but the third:
+nets around the old wires, did not converge. Four attempts were made, the first two from one
+patched placement and the last two from another with wider padding:
 
 .. list-table::
    :header-rows: 1
