@@ -822,59 +822,62 @@ Stepping B0
 
 Stepping B0 ``sutton_rlx_b0`` (specification, Stepping B0) is release 1.0's design, route-4
 with its ECO, with an ECO in the register block and the signal nets routed again (run record
-"Reset mends: the levels laid out again"). Its views were not written, so the figures below are
-those of release 1.3, B0's ECO on route-3, compared with route-3's views. For the chip B0
-changes only these:
+"Reset mends: the levels laid out again", b0-2). Its views were written by ``make GRADE=b0
+views`` and compared with route-4's. For the chip B0 changes only these:
 
 - The LEF pins and the outline are release 1.0's, and the sign-off's frozen check holds ports,
   pins, pin order, outline, the clock tree and the place of every release 1.0 cell outside the
-  115 register block gates that the patch replaced.
+  111 register block gates that the patch replaced.
 - The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b0 views`` writes the same set
   as release 1.0 into ``build/views_b0/``, with release 1.0's SDC of each mode and margin table.
-  Against route-3's views, built from its final database in the same way, the LEF and the
-  scan chain list are the same byte for byte, the Liberty views have the same 918 pins and 1,515
-  arcs, and each figure of the port table moves by 7.7 ps at most. The largest move in the
-  Liberty views is on ``upd_vertex[250]``, whose new hold buffer adds 28.3 ps to its setup requirement at SS (12.9 ps
-  at FF) and takes about as much off its hold requirement; the group's worst setup stays on
-  ``upd_valid[1]``. The SDC views differ only in the register picked as the reference pin of the
-  port delays.
+  Against route-4's views the LEF and the scan chain list are the same byte for byte, the
+  Liberty views have the same 918 pins and 1,515 arcs, and the SDC views differ only in the
+  register picked as the reference pin of the port delays.
+- Every signal net was routed again, so the port figures move. The largest move is on the
+  frontier lanes' outputs: their latest output at SS comes 25.9 ps later (532.1 ps on
+  ``front_distance[5]``, 14.7 ps later at FF), and their setup room falls from +195.5 to
+  +169.9 ps at SS and from +345.4 to +331.0 ps at FF. The update lanes' setup requirement at FF
+  grows by 8.8 ps (room +327.8 ps), and ``scan_en``'s by 9.3 ps at SS. No other figure of the
+  port table moves by more than 4.9 ps. The chip must time B0 with B0's views.
+- The scan inputs on ``clk`` keep 3.7 ps of hold room at SS (``scan_in[14]``) and 6.4 ps at FF in
+  the table. With the derates and the uncertainty, and no driver, their hold slack is -11.7 ps at
+  SS and -5.0 ps at FF (``build/views_b0/sutton_rlx_port_derates_slow.txt``, and ``_fast``). A
+  scan controller that drives them faster than ``BUFx2_ASAP7_75t_L`` must therefore give B0 a
+  minimum delay of at least 12 ps on them, where release 1.0 needs 10 ps.
 - Registers: ID reads 0x524C5802, MISROUTED_COUNT and DROPPED_COUNT saturate at 0xFFFFFFFF, and
   STATUS bit 9 is set while either holds it (interface note, Register port). Software that reads
   the counters over many rounds should check bit 9 before it takes a rate.
-- B0 carries 56 spare-cell groups (616 cells named ``spare_*``) for later metal-only changes.
-  Such a change cannot add a register.
+- B0 carries 50 spare-cell groups (550 cells named ``spare_*``, ties included) for later
+  metal-only changes. Such a change cannot add a register.
 
 Stepping B1
 -----------
 
-Stepping B1 ``sutton_rlx_b1`` (specification, Stepping B1) is B0's layout with a register change
-made from B0's spare cells by metal only. B1 has no layout with the reset mends yet, so the
-figures below are those of release 1.4, B1's change of release 1.3's B0 layout. For the chip it
-changes only these:
+Stepping B1 ``sutton_rlx_b1`` (specification, Stepping B1) is B0's layout b0-2 with a register
+change made from B0's spare cells by metal only (run record "Reset mends: the levels laid out
+again", b1-2). Its views were written by ``make GRADE=b1 views`` and compared with B0's. For the
+chip it changes only these:
 
-- The LEF, the outline, the pins and every cell and its place are B0's, and so release 1.0's:
-  the sign-off's frozen check against B0's final database holds ports, pins, pin order, outline,
-  the clock tree and the base layers (every cell in its place, fill too) and the M8, V8 and M9
-  straps. B1 needs new masks for M1 to M7 and V1 to V6 only, and none below M1 or above M7.
+- The LEF, the outline, the pins and every cell and its place are B0's: the sign-off's frozen
+  check against B0's final database holds ports, pins, pin order, outline, the clock tree and
+  the base layers (every cell in its place, fill too) and the M8, V8 and M9 straps. B1 needs
+  new masks for M1 to M6 and V1 to V5 only, and none below M1 or above M6.
 - The netlist, SPEF, GDS and Liberty views are new. ``make GRADE=b1 views`` writes the same set
-  into ``build/views_b1/``. Against B0's and route-3's views the LEF and the scan chain list
-  are the same byte for byte, and the SDC views differ only in the register picked as the
-  reference pin of the port delays.
-- ``upd_vertex[250]`` is back to route-3's figures: B1 bypasses B0's hold buffer on it, so
-  its setup requirement falls by 25.3 to 28.4 ps at SS (12.5 to 13.0 ps at FF) and its hold
-  requirement rises by 24.4 to 27.6 ps (12.2 to 12.6 ps at FF), within 0.1 ps of route-3's.
-  The chip must time this pin again with B1's views.
-- ``round_start_valid`` and ``round_end_valid`` need up to 10.4 ps more setup at SS than in B0
-  (17.9 ps more than route-3), because the round control's ``end_without_start`` now also
-  reaches the register block. The round handshake group's input setup room is +176.7 ps at SS
-  and +355.8 ps at FF (B0 +187.0 and +361.6, route-3 +194.7 and +365.2). No other figure of
-  the port table moves by more than 1 ps from B0's.
+  into ``build/views_b1/``. Against B0's views the LEF and the scan chain list are the same byte
+  for byte, the Liberty views have the same 918 pins and 1,515 arcs, and the SDC views differ
+  only in the register picked as the reference pin of the port delays.
+- ``round_start_valid`` and ``round_end_valid`` need up to 22.1 ps more setup at SS than in B0
+  (10.3 ps more at FF), because the round control's ``end_without_start`` now also reaches the
+  register block's flags. The round handshake group's input setup room is +235.0 ps at SS and
+  +383.1 ps at FF (B0 +257.0 and +393.4). ``scan_out[15]`` on ``reg_clk`` comes 7.1 ps later at
+  SS (6.1 ps later at its earliest). No other figure of the port table moves by more than
+  2 ps from B0's. The scan inputs' hold figures are B0's, so B1 too needs a driver no faster
+  than ``BUFx2_ASAP7_75t_L`` on the scan inputs on ``clk``, or 12 ps of minimum delay.
 - Registers: ID reads 0x524C5803, and a CONTROL.CLEAR keeps the events of its own edge in
   MISROUTED_COUNT, DROPPED_COUNT and STATUS bits 4 to 7 (interface note, Register port).
   Software that clears the counters and then reads them sees the events of the CLEAR's edge,
   where B0 lost them.
-- B1 takes 30 of B0's spare cells and frees B0's hold buffer as a spare buffer, so 587 spares
-  are left in 56 groups for a later change.
+- B1 takes 28 of B0's spare cells, so 522 spare cells are left in 50 groups for a later change.
 
 Clocks and resets
 -----------------

@@ -497,14 +497,11 @@ cells, connected by new wires (``flow/b1/``). It is built by ``make GRADE=b1`` a
   register: for the counters' bits 0 to 3 and each flag the next state is B0's next state OR
   (CLEAR AND event), since B0's is 0 whenever CLEAR acts and CLEAR never acts in a core reset.
   Bits 4 to 31 do not change, and read data bit 0 gains the ID select.
-- The patch. ``flow/b1/clear_keeps_events.eco`` lists 30 gates in the spare cells' types, each
-  naming the nets of release 1.3's B0 netlist that it connects (found by ``flow/b1/find_terms.py``):
-  29 for the change and one buffer that takes half the loads of a net near its slew limit.
+- The patch. ``flow/b1/clear_keeps_events.eco`` lists 28 gates in the spare cells' types, each
+  naming the nets of B0's final netlist that it connects (found by ``flow/b1/find_terms.py``).
   ``flow/b1/eco_map.py`` puts each gate on the nearest free spare of its type, and the stage
   ``flow/b1/eco_stage.tcl`` connects them, proves the patched netlist against B1's synthesis,
-  then routes the changed nets and extracts. B0's hold buffer on ``upd_vertex[250]`` is bypassed
-  by metal and becomes a spare buffer. B0's layout with the reset mends has other gates and
-  spares, so this patch does not apply to it, and B1 has no layout with the mends yet.
+  then routes the changed nets and extracts.
 
 Power
 -----

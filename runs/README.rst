@@ -318,3 +318,13 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0 (attempts 1 to 3, routed around the old wires: 93 to 109 router markers)
      - 8,691
      - reset-mends.rst
+   * - b1-2 (B1's metal-only change of b0-2)
+     - 481c45d, patch and stage of COMMIT_B1
+     - metal-only change of b0-2's GDS, signed off
+     - +4.6 (sign-off +4.7)
+     - 0
+     - +6.0 (sign-off +5.7)
+     - not recorded
+     - 0
+     - 8,691
+     - reset-mends.rst

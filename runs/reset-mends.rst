@@ -5,8 +5,9 @@ Two reset faults were found in the RTL that all five levels share, and both are 
 commit 481c45d. Release 1.0's design, the grade and the derivative were then laid out again from
 synthesis with the RTL, constraints and flow of that commit (route-4, route-1100-2 and lp-2), and
 each gave ``SIGNOFF PASS``. Stepping B0's ECO on route-4's final database routed only once its
-signal nets were routed again over the whole block (b0-2). B1 has no layout with the mends
-yet.
+signal nets were routed again over the whole block (b0-2). Stepping B1 was then made again from
+b0-2's spare cells by metal only, with a patch written for b0-2's netlist (b1-2), and gave
+``SIGNOFF PASS``.
 
 Faults and mends
 ----------------
@@ -404,15 +405,136 @@ spares and 8 repair buffers), 111 removed, 0 resized, 0 moved, 45,231 nets rerou
 ``make GRADE=b0 -k checks`` passed every check but the RC fit and the margin table, which
 fails as missed.
 
-Stepping B1
------------
+Stepping B1: b1-2
+-----------------
 
-B1 has no layout with the mends. Its metal-only patch ``flow/b1/clear_keeps_events.eco`` names
-the nets of release 1.3's B0 netlist, and a patch for b0-2's netlist, whose synthesized gates and
-spare cells differ, has not been written. Release 1.4 builds at de0f6b8.
+Release 1.4's patch named the nets of release 1.3's B0 netlist, and on b0-2 ``make GRADE=b1
+b1-patch`` stopped at once (``ECO_MAP FAIL no pin u_regs/eco_b0_cell_12/B``). That patch is kept
+in ``flow/b1/release_1_4/`` and runs at de0f6b8. A new patch was written from the terms that
+``flow/b1/find_terms.py`` finds in b0-2's final netlist, which now also lists the front end's
+``request_write``::
 
-Releases 1.3 and 1.4 still build at their release commits (a3d887a and de0f6b8), and carry both
-reset faults. The top-level bench and the register block's unit bench run on B0's and B1's
+    core_reset             true     _25_                                 _28_ INVx11_ASAP7_75t_L/Y, 42 loads
+    core_reset             inverted u_regs/net7167                       u_regs/place7184 BUFx6f_ASAP7_75t_L/Y, 52 loads
+    access                 true     u_regs/net6891                       u_regs/place6908 BUFx5_ASAP7_75t_L/Y, 32 loads
+    request_write          true     request_write                        u_reg_port/_253_ INVx1_ASAP7_75t_R/Y, 4 loads
+    address_is_id          inverted u_regs/eco_b0_net_411                u_regs/eco_b0_cell_414 OR3x1_ASAP7_75t_R/Y, 1 loads
+    clear                  none
+    reset_or_clear         true     u_regs/_0765_                        u_regs/_2030_ INVx1_ASAP7_75t_R/Y, 2 loads
+    reset_or_clear         inverted net10139                             load_slew10156 BUFx3_ASAP7_75t_SL/Y, 9 loads
+    misrouted_any          inverted u_regs/_0025_                        u_regs/misrouted_any$_SDFF_PP0_ SDFHx1_ASAP7_75t_L/QN, 2 loads
+    ...
+
+(excerpt; the terms and the data nets of the 13 changed registers are in
+``build/b1_eco/terms.txt``). The patch keeps release 1.4's structure: ``clear`` as
+NOR2(~(reset | clear), reset) and its complement as NAND2, an inverter and an AO22 or OAI21 for
+each counter bit and flag, and for ID bit 0 an AO22 of the access strobe with NOR2(address not
+0, write). It has 28 gates. B0's reset-or-clear net now reaches its loads through slew buffers,
+so release 1.4's extra buffer for that slew is not needed, and b0-2 has no hold buffer on
+``upd_vertex[250]`` to bypass. The mapper takes a ``BYPASS`` line for that now, and the new
+patch has none. ``make GRADE=b1 b1-patch`` put the gates on spares of groups 34 to 37 and 43 to
+46, the farthest connection 25.8 um (``build/b1_eco/eco_map.rpt``)::
+
+    gate                       type   spare                           x        y  largest    total
+    clear                      NOR2   spare_g37_nor2_0            21.06   125.69    25.08    98.66
+    clear_n                    NAND2  spare_g43_nand2_0            7.56   137.84    25.81    93.91
+    ...
+    read_data_0                AO22   spare_g45_ao22_0            10.29   151.06    14.42    28.21
+    ECO_MAP PASS 28 gates on spares, 13 register data pins and 0 other loads moved, no hold buffer bypassed
+
+``make GRADE=b1 eco`` then connected the spares, proved the patched netlist against B1's
+synthesis and routed the 75 changed nets incrementally, with every cell fixed. The detailed
+route was clean in its first round (116 violations in its first pass, 1, then 0), 5.9 minutes
+on 8 threads::
+
+    eco_b1: 28 spares taken, 13 data pins and 0 other loads moved, no hold buffer bypassed, 75 nets changed, 15 tie nets among them
+    eco_proof: changed registers against the synthesis: 13 points, 13 to the solver, 0 differ
+    ECO_PROOF PASS 13 changed data pins equal the synthesis, 30863 other points equal the start (0 of them by proof)
+    eco_b1: detailed route clean after 1 passes
+    eco_b1 extracted: setup at slow 4.6 ps
+    eco_b1 extracted: hold at fast 6.0 ps
+    eco_b1 extracted: 0 pins over their slew limit, 0 over their capacitance limit
+
+.. image:: route-b1-2.png
+
+Spare cells are black, the 28 spares that B1 takes red, and the wires of the 75 changed nets
+blue (``make GRADE=b1 b1-picture``). The long wires that reach the middle of the block belong to
+``_25_``, the core reset net whose pins the ``clear`` gate joined, which was routed again whole.
+
+``signoff run signoff/sutton_rlx_b1.toml -j 8 --record --out build/signoff/full_b1`` (about
+20 minutes, beside B1's own checks and views) printed::
+
+    PASS  slack        36 of 36 items passed, 149 s
+    PASS  frozen       9 of 9 items passed, 170 s
+    PASS  faults       9 of 9 items passed, 589 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sutton_rlx_b1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``[frozen]`` against b0-2's final database kept ports, pins, pin order, outline, the clock tree,
+the base layers and M8, V8 and M9: 0 cells added, removed, resized or moved, 75 nets rerouted.
+The fault ``wrong_patch`` now moves ``misrouted_sum_2``'s inverter to bit 1's sum
+(``u_regs/_0012_`` for ``u_regs/_0013_``) and saw ``ECO_PROOF FAIL``; every one of the nine
+faults failed as it should. ``make GRADE=b1 -k checks`` on the same layout::
+
+    XCHECK PASS
+    XCHECK PASS
+    CELL_REPORT PASS SLVT 0.99% of 61320 cells (limit 25%), utilization 45.20%, 52 units
+    CLOCK_REPORT PASS skew 43.7 ps (limit 80), insertion delay 312.2 ps max, 268.5 min, 287.6 mean (limit 350), 10100 sinks, 0 SRAM pins gated alone
+    SCAN_SHIFT PASS 16 chains shift, longest 673 flops
+    IDLE_POWER PASS idle 0.817 mW, full load 28.716 mW of standard-cell power, 2.85% (limit 15%)
+    RC_FIT FAIL flow/layer_rc.tcl: capacitance error mean +3.12% (limit 5%), 74.1% of 5404 nets within 15% (need 90%)
+    MARGIN_TABLE FAIL missed: b1's layout keeps release 1.0's placement and clock tree, so it has no post-CTS database of its own
+    B1_SOURCES PASS 1 patched RTL files
+    REGS_UNIT PASS rtl_b1/sutton_regs.sv (reads checked: 1040 in 9058 cycles)
+    REGS_UNIT_MUTANTS PASS 22 of 22 caught (123 s)
+    SPARE_INVENTORY PASS 50 groups, 522 cells (0.86%), 28 used and 0 freed as listed, worst distance 30.2 um (AO22, from u_regs/_1882_)
+    CONE_SLACK SS setup worst 123.2 ps at u_regs/misrouted_count[0]$_SDFF_PP0_/D over 13 changed data pins
+    CONE_SLACK FF hold worst 36.5 ps at u_regs/dropped_count[3]$_SDFF_PP0_/D over 13 changed data pins
+    LAYER_CHANGES PASS 11 layers changed, masks M1, M2, M3, M4, M5, M6, V1, V2, V3, V4, V5; no placed cell or cell definition changed
+
+B1 needs 11 masks, M1 to M6 and V1 to V5 (release 1.4 needed M7 and V6 too).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b1-1 (release 1.4)
+     - b1-2
+     - Source
+   * - Setup at SS
+     - +10.1 ps
+     - +4.7 ps (``front_ready[2]``)
+     - sign-off
+   * - Hold at FF
+     - +6.1 ps
+     - +5.7 ps (``scan_in[13]``)
+     - sign-off
+   * - Changed data pins, setup SS / hold FF
+     - +172.7 / +40.1 ps
+     - +123.2 / +36.5 ps over 13 pins
+     - ``make GRADE=b1 cone-slack``
+   * - Frozen: cells added, removed, nets rerouted
+     - 0, 0, 84
+     - 0, 0, 75
+     - sign-off
+   * - Power on the workload, IR drop
+     - 98.708 mW, 1.34%
+     - 98.687 mW, 1.34%
+     - sign-off
+   * - Spare cells taken, left
+     - 30 and one freed buffer, 587
+     - 28, 522
+     - ``make GRADE=b1 spare-inventory``
+   * - Mutants, coverage
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20; 99.79% lines, 98.62% branches
+     - sign-off
+   * - RC fit
+     - 71.9% within 15%
+     - +3.12%, 74.1% of 5,404 (spread missed)
+     - ``make GRADE=b1 rc-fit``
+
+The top-level bench, the register block's unit bench and the four-state checks on B0's and B1's
 mended RTL:
 
 .. list-table::
@@ -421,9 +543,9 @@ mended RTL:
    * - Check
      - B0
      - B1
-   * - Top-level bench (``signoff run ... --only lock,design,bench``)
+   * - Top-level bench
      - 16 of 16, 4.978 and 8.0 updates a cycle, 8 cycles
-     - 16 of 16, the same figures (``make bench-b1``, now in ``make ci``)
+     - 16 of 16, the same figures (B1's sign-off, and ``make bench-b1`` in ``make ci``)
    * - Unit bench and its mutants
      - ``REGS_UNIT PASS``, 823 reads; 10 of 10 caught
      - ``REGS_UNIT PASS``, 1,040 reads; 22 of 22 caught
@@ -431,21 +553,35 @@ mended RTL:
      - ``XCHECK PASS`` on ``base_b0``
      - ``XCHECK PASS`` on ``base_b1``
 
+Releases 1.3 and 1.4 still build at their release commits (a3d887a and de0f6b8), and carry both
+reset faults.
+
+Views of B0 and B1
+------------------
+
+``make GRADE=b0 views`` and ``make GRADE=b1 views`` wrote both steppings' views, and the
+integration notes take their figures from them. Against route-4's views, B0's LEF and scan chain
+list are the same byte for byte, its Liberty views have the same 918 pins and 1,515 arcs, and
+its SDC views differ only in the reference pins. Since B0 routed every signal net again, its
+frontier outputs come up to 25.9 ps later at SS (setup room +169.9 ps, route-4 +195.5 ps), and
+its scan inputs on ``clk`` keep 3.7 ps of hold room at SS in the port table (route-4 5.0 ps);
+with the derates and no driver their hold slack is -11.7 ps at SS (route-4 -9.9 ps). Against
+B0's views, B1's LEF and scan chain list are the same byte for byte, and only the round
+handshake inputs move by more than 2 ps among the inputs (22.1 ps more setup at SS), from the
+new loads on ``end_without_start``; ``scan_out[15]`` comes 7.1 ps later at SS.
+
 What was not run
 ----------------
 
-- B1 has no layout with the mends, so it has no sign-off run, own checks on a layout or views.
-  ``make GRADE=b1 b1-patch`` on b0-2 stops at once (``ECO_MAP FAIL no pin
-  u_regs/eco_b0_cell_12/B``), because the patch names release 1.3's B0 netlist.
-- B0's views were not written.
 - The router's markers left by the grade's and the derivative's ECO were not compared with the
   drawn layout beyond sign-off's sampled DRC windows and LVS.
 - The flow's final report and sign-off disagree on route-4's hold at ``scan_in[13]`` (-0.9 and
   +6.4 ps), and the cause was not traced.
-- ``make views`` ran on route-4, route-1100-2 and lp-2, and the integration notes' port figures
-  come from them. Timed by the views with the derates and no input driver, the scan inputs on
-  ``clk`` miss hold by up to 9.9 ps at SS on route-4, so the notes ask for a driver no faster
-  than ``BUFx2_ASAP7_75t_L`` or 10 ps of minimum delay.
+- ``make views`` ran on route-4, route-1100-2, lp-2, b0-2 and b1-2, and the integration notes'
+  port figures come from them. Timed by the views with the derates and no input driver, the
+  scan inputs on ``clk`` miss hold by up to 9.9 ps at SS on route-4 and 11.7 ps on b0-2 and
+  b1-2, so the notes ask for a driver no faster than ``BUFx2_ASAP7_75t_L``, or 10 ps of minimum
+  delay (12 ps for B0 and B1).
 - The top-level bench stops at ten errors, so on the fully unmended RTL it never reaches the
   case with the start and the end; that case was seen to fail with only ``sutton_round.sv``
   unmended. The four-state check sees the register fault only as unknown outputs, and the

@@ -50,19 +50,19 @@ sutton_rlx_b0,wire_length_um,415330
 sutton_rlx_b1,bench_ingress_to_write_cycles,8
 sutton_rlx_b1,bench_peak_updates_per_cycle,8
 sutton_rlx_b1,bench_sustained_updates_per_cycle,4.978
-sutton_rlx_b1,cell_area_um2,8681.72
+sutton_rlx_b1,cell_area_um2,8691.44
 sutton_rlx_b1,core_area_um2,24488.8
 sutton_rlx_b1,die_area_um2,25859.6
-sutton_rlx_b1,excepted_endpoints,21000
+sutton_rlx_b1,excepted_endpoints,21012
 sutton_rlx_b1,exceptions,9
-sutton_rlx_b1,hold_slack_ns,0.006123
+sutton_rlx_b1,hold_slack_ns,0.005734
 sutton_rlx_b1,max_delays_ns,1
 sutton_rlx_b1,period_ns,1
-sutton_rlx_b1,power_mw,98.7077
-sutton_rlx_b1,setup_slack_ns,0.010085
-sutton_rlx_b1,synth_cells,60008
-sutton_rlx_b1,timed_endpoints,53833
-sutton_rlx_b1,wire_length_um,415826
+sutton_rlx_b1,power_mw,98.6873
+sutton_rlx_b1,setup_slack_ns,0.00471
+sutton_rlx_b1,synth_cells,60017
+sutton_rlx_b1,timed_endpoints,53863
+sutton_rlx_b1,wire_length_um,415969
 sutton_rlx_lp,bench_ingress_to_write_cycles,8
 sutton_rlx_lp,bench_peak_updates_per_cycle,8
 sutton_rlx_lp,bench_sustained_updates_per_cycle,4.978

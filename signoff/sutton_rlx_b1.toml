@@ -74,7 +74,7 @@ says = "REGS_UNIT FAIL"
 
 [[fault]]
 name = "wrong_patch"
-build = "sed -i 's/^misrouted_sum_2 = INV(A=u_regs\\/_0007_)/misrouted_sum_2 = INV(A=u_regs\\/_0006_)/' flow/b1/clear_keeps_events.eco"
+build = "sed -i 's/^misrouted_sum_2 = INV(A=u_regs\\/_0013_)/misrouted_sum_2 = INV(A=u_regs\\/_0012_)/' flow/b1/clear_keeps_events.eco"
 command = "make GRADE=b1 eco-layout"
 says = "ECO_PROOF FAIL"
 needs = ["build/flow/tech/tech.mk", "build/flow/tech/fakeregfile_128x64.lib", "build/flow/results/asap7/sutton_rlx/base_b0/1_synth.odb", "build/flow/results/asap7/sutton_rlx/base_b1/1_synth.odb", "build/flow/results/asap7/sutton_rlx/eco_b0/6_final.odb", "build/flow/results/asap7/sutton_rlx/eco_b0/6_final.spef", "build/flow/results/asap7/sutton_rlx/eco_b0/6_final.sdc"]

@@ -3,7 +3,8 @@
     openroad -python -exit eco_map.py START.odb PATCH.eco OUT_DIR
 
 Writes OUT_DIR/edits.tcl (the connections for flow/b1/eco_stage.tcl), OUT_DIR/spares_used.txt
-and OUT_DIR/eco_map.rpt. Stops on a net, register or spare that is not there."""
+and OUT_DIR/eco_map.rpt. Stops on a net, register or spare that is not there. A patch line
+'BYPASS PORT' bypasses the one hold buffer on PORT and frees it as a spare buffer."""
 import collections
 import pathlib
 import re
@@ -14,7 +15,6 @@ import odb
 CELL_TYPES = {"NAND2", "NOR2", "INV", "AOI21", "OAI21", "XOR2", "AO22", "BUF"}
 OUTPUT_PIN = "Y"
 NET_PREFIX = "u_regs/eco_b1_"
-BYPASS_PORT = "upd_vertex[250]"
 NEAR_BLOCK_UM = 30.0
 
 
@@ -29,8 +29,9 @@ def cell_type(master_name):
 
 
 def read_patch(path):
-    gates, data = [], []
+    gates, data, bypass = [], [], []
     gate_line = re.compile(r"^(\w+)\s*=\s*(\w+)\((.*)\)$")
+    bypass_line = re.compile(r"^BYPASS\s+(\S+)$")
     data_line = re.compile(r"^(\S+)/(\w+)\s*<=\s*(\w+)$")
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         line = line.strip()
@@ -50,11 +51,17 @@ def read_patch(path):
         if match:
             data.append(match.groups())
             continue
+        match = bypass_line.match(line)
+        if match:
+            bypass.append(match.group(1))
+            continue
         fail(f"{path}:{number}: cannot read '{line}'")
     names = [gate["name"] for gate in gates]
     if len(set(names)) != len(names):
         fail(f"{path}: a new net is driven twice")
-    return gates, data
+    if len(bypass) > 1:
+        fail(f"{path}: more than one BYPASS line")
+    return gates, data, bypass
 
 
 def main():
@@ -72,7 +79,7 @@ def main():
     def centre(box):
         return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
-    gates, data = read_patch(patch_path)
+    gates, data, bypass = read_patch(patch_path)
     new_nets = {gate["name"] for gate in gates}
 
     # FREE SPARES
@@ -257,24 +264,30 @@ def main():
 
     # BYPASS
     # B0's hold buffer on the port goes to the low tie of the nearest group and becomes a spare.
-    port = block.findBTerm(BYPASS_PORT)
-    if port is None or port.getNet() is None:
-        fail(f"no port {BYPASS_PORT}")
-    buffers = [iterm.getInst() for iterm in port.getNet().getITerms()
-               if iterm.getIoType() == "INPUT" and cell_type(iterm.getInst().getMaster().getName()) == "BUF"
-               and iterm.getInst().getName().startswith("hold")]
-    if len(buffers) != 1:
-        fail(f"{BYPASS_PORT} has {len(buffers)} hold buffers, not one")
-    buffer = buffers[0]
-    place = centre(buffer.getBBox())
-    groups = {}
-    for (group, high), name in ties.items():
-        if not high:
-            inst = block.findInst(f"{group}_tielo")
-            groups[name] = centre(inst.getBBox())
-    tie = min(groups, key=lambda name: abs(groups[name][0] - place[0]) + abs(groups[name][1] - place[1]))
-    tie_distance = abs(groups[tie][0] - place[0]) + abs(groups[tie][1] - place[1])
-    lines.append(f"set eco_bypass {{{buffer.getName()} {{{BYPASS_PORT}}} {tie}}}")
+    freed = None
+    if bypass:
+        port_name = bypass[0]
+        port = block.findBTerm(port_name)
+        if port is None or port.getNet() is None:
+            fail(f"no port {port_name}")
+        buffers = [iterm.getInst() for iterm in port.getNet().getITerms()
+                   if iterm.getIoType() == "INPUT" and cell_type(iterm.getInst().getMaster().getName()) == "BUF"
+                   and iterm.getInst().getName().startswith("hold")]
+        if len(buffers) != 1:
+            fail(f"{port_name} has {len(buffers)} hold buffers, not one")
+        buffer = buffers[0]
+        place = centre(buffer.getBBox())
+        groups = {}
+        for (group, high), name in ties.items():
+            if not high:
+                inst = block.findInst(f"{group}_tielo")
+                groups[name] = centre(inst.getBBox())
+        tie = min(groups, key=lambda name: abs(groups[name][0] - place[0]) + abs(groups[name][1] - place[1]))
+        tie_distance = abs(groups[tie][0] - place[0]) + abs(groups[tie][1] - place[1])
+        freed = (buffer.getName(), port_name, tie, place, tie_distance)
+        lines.append(f"set eco_bypass {{{buffer.getName()} {{{port_name}}} {tie}}}")
+    else:
+        lines.append("set eco_bypass {}")
     (out / "edits.tcl").write_text("\n".join(lines) + "\n")
 
     # SPARES USED AND LEFT
@@ -282,13 +295,17 @@ def main():
         listing.write("# Written by flow/b1/eco_map.py: spares that stepping B1 takes, and the hold buffer that it frees\n")
         for gate in gates:
             listing.write(f"used {placed[gate['name']]['spare']} {gate['type']} {gate['name']}\n")
-        listing.write(f"freed {buffer.getName()} BUF {tie}\n")
+        if freed:
+            listing.write(f"freed {freed[0]} BUF {freed[2]}\n")
 
     used = collections.Counter(gate["type"] for gate in gates)
     registers = [centre(block.findInst(instance).getBBox()) for instance, _, _ in data if is_register(instance)]
     middle = (sum(x for x, _ in registers) / len(registers), sum(y for _, y in registers) / len(registers))
-    report += ["", f"Hold buffer {buffer.getName()} on {BYPASS_PORT} at ({place[0]:.2f}, {place[1]:.2f}) is freed, "
-               f"its input on {tie} ({tie_distance:.2f} um)", "",
+    if freed:
+        name, port_name, tie, place, tie_distance = freed
+        report += ["", f"Hold buffer {name} on {port_name} at ({place[0]:.2f}, {place[1]:.2f}) is freed, "
+                   f"its input on {tie} ({tie_distance:.2f} um)"]
+    report += ["",
                f"Spares by type: used, and left within {NEAR_BLOCK_UM:.0f} um of the changed registers' centre "
                f"({middle[0]:.2f}, {middle[1]:.2f}) and in all",
                f"{'type':6} {'used':>5} {'near':>5} {'left':>5}"]
@@ -296,14 +313,15 @@ def main():
         left = [entry for entry in spares[kind] if entry[0].getName() not in taken]
         near = [entry for entry in left
                 if abs(entry[2][0] - middle[0]) + abs(entry[2][1] - middle[1]) <= NEAR_BLOCK_UM]
-        extra = 1 if kind == "BUF" else 0
+        extra = 1 if kind == "BUF" and freed else 0
         report.append(f"{kind:6} {used.get(kind, 0):5d} {len(near) + extra:5d} {len(left) + extra:5d}")
-    report.append("(the freed hold buffer is counted among the BUF spares left)")
+    if freed:
+        report.append("(the freed hold buffer is counted among the BUF spares left)")
     (out / "eco_map.rpt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
     moved = sum(1 for instance, _, _ in data if is_register(instance))
     print(f"ECO_MAP PASS {len(gates)} gates on spares, {moved} register data pins and {len(data) - moved} "
-          f"other loads moved, hold buffer {buffer.getName()} freed")
+          f"other loads moved, " + (f"hold buffer {freed[0]} freed" if freed else "no hold buffer bypassed"))
 
 
 main()

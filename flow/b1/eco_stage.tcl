@@ -42,12 +42,18 @@ proc report_pins {label} {
     puts [format "eco_b1 %s: %-44s worst setup %7.1f ps, worst hold %6.1f ps" $label \
       [get_full_name $sta_pin] [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]]
   }
-  set port [get_ports $::bypass_port]
-  puts [format "eco_b1 %s: port %s worst setup %.1f ps, worst hold %.1f ps" $label $::bypass_port \
-    [get_property $port slack_max] [get_property $port slack_min]]
+  if {$::bypass_port ne ""} {
+    set port [get_ports $::bypass_port]
+    puts [format "eco_b1 %s: port %s worst setup %.1f ps, worst hold %.1f ps" $label $::bypass_port \
+      [get_property $port slack_max] [get_property $port slack_min]]
+  }
 }
 
 source $::env(SUTTON_EDITS)
+# eco_bypass is empty when the patch has no BYPASS line.
+set bypass_buffer ""
+set bypass_port ""
+set bypass_tie ""
 lassign $eco_bypass bypass_buffer bypass_port bypass_tie
 report_worst start
 report_pins start
@@ -120,27 +126,30 @@ foreach entry [concat $patch_registers $eco_loads] {
 # HOLD BUFFER BYPASS
 # The port net goes straight to the buffer's loads, and the buffer, input tied low, becomes a
 # spare. Its old output net is removed with its wires.
-set buffer [$block findInst $bypass_buffer]
-set port_net [[$block findBTerm $bypass_port] getNet]
-set output_net [[$buffer findITerm Y] getNet]
-foreach iterm [$output_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    reconnect $iterm [$port_net getName]
+if {$bypass_buffer ne ""} {
+  set buffer [$block findInst $bypass_buffer]
+  set port_net [[$block findBTerm $bypass_port] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      reconnect $iterm [$port_net getName]
+    }
   }
+  reconnect [$buffer findITerm A] $bypass_tie
+  [$buffer findITerm Y] disconnect
+  dict unset touched [$output_net getName]
+  if {[$output_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$output_net getWire]
+  }
+  odb::dbNet_destroy $output_net
+  $buffer setDoNotTouch 1
 }
-reconnect [$buffer findITerm A] $bypass_tie
-[$buffer findITerm Y] disconnect
-dict unset touched [$output_net getName]
-if {[$output_net getWire] ne "NULL"} {
-  odb::dbWire_destroy [$output_net getWire]
-}
-odb::dbNet_destroy $output_net
-$buffer setDoNotTouch 1
 foreach name [dict keys $tie_nets] {
   [$block findNet $name] setDoNotTouch 1
 }
 puts "eco_b1: [llength $eco_gates] spares taken, [llength $patch_registers] data pins and\
-  [llength $eco_loads] other loads moved, $bypass_buffer bypassed, [dict size $touched] nets changed, [dict size $tie_nets] tie nets among them"
+  [llength $eco_loads] other loads moved, [expr {$bypass_buffer eq "" ? "no hold buffer" : $bypass_buffer}]\
+  bypassed, [dict size $touched] nets changed, [dict size $tie_nets] tie nets among them"
 
 # PROOF
 # The patched netlist's next state must equal B1's synthesis before anything is routed.
@@ -225,6 +234,6 @@ report_pins extracted
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   error "eco_b1: slew or capacitance misses after extraction"
 }
-if {[get_property [get_ports $bypass_port] slack_min] < 0} {
+if {$bypass_port ne "" && [get_property [get_ports $bypass_port] slack_min] < 0} {
   error "eco_b1: $bypass_port misses hold at FF without its buffer"
 }

@@ -56,6 +56,7 @@ def terms(q, net):
     found = {
         "core_reset": reset,
         "access": access,
+        "request_write": write,
         "read_access": access & ~write,
         "address_is_id": address_is(0x0000),
         "address_is_control": address_is(0x0004),

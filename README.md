@@ -8,16 +8,17 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 
 ![Routed layout of release 1.0's design, route-4: ingress blue, crossbar red, merge orange, banks green, bitmap violet, scanner magenta, register block and round control black, SRAMs light blue](runs/route-4.png)
 
-**Status: release 1.0's design, the 1.1 GHz grade, the low-power derivative and stepping B0
-are laid out again with the two reset mends, and each is signed off by the `signoff` command
-(`SIGNOFF PASS`: 29 checks at the first three, 30 at B0 with its frozen check). Stepping B1 is not: its metal-only patch has not been made again for B0's new
-layout. Open in the signed-off levels: the RC fit's spread, the margin tables of release 1.0
-and the derivative, B0's and B1's missed margin check, and router markers left by the grade's
-and the derivative's timing ECO (`signoff/pending`).** The figures below come from layouts built
-from the RTL, constraints and flow of commit 481c45d, which later commits leave unchanged for
-these three levels, and from each level's whole sign-off run with `--record` and the
-configurations of commit 71a5d9e; B0's from its ECO stage of commit bbdc214 on route-4
-(runs/reset-mends.rst).
+**Status: all five levels (release 1.0's design, the 1.1 GHz grade, the low-power derivative,
+steppings B0 and B1) are laid out again with the two reset mends, and each is signed off by the
+`signoff` command (`SIGNOFF PASS`: 29 checks at the first three, 30 at B0 and B1 with their
+frozen check). Open in the signed-off levels: the RC fit's spread, the margin tables of release
+1.0 and the derivative, B0's and B1's missed margin check, and router markers left by the
+grade's and the derivative's timing ECO (`signoff/pending`).** The figures below come from
+layouts built from the RTL, constraints and flow of commit 481c45d, which later commits leave
+unchanged for the first three levels, and from each level's whole sign-off run with `--record`
+and the configurations of commit 71a5d9e; B0's from its ECO stage of commit bbdc214 on route-4,
+and B1's from its patch, stage and sign-off configuration of the commit that added
+runs/route-b1-2.png, on B0's layout (runs/reset-mends.rst).
 
 The two mends are in the RTL of every level (interface note, Rounds and Resets): an end in IDLE
 is answered only while no start is offered, so a start and an end held through a core reset
@@ -32,7 +33,7 @@ layouts released as 1.0 to 1.4 carry both faults. They still build at their rele
 | 1.1 GHz grade `sutton_rlx_1100` | `signoff/sutton_rlx_1100.toml` | route-1100-2 with its ECO, `eco_1100`, `make GRADE=1100 eco` | `SIGNOFF PASS`, 29 passed |
 | Low-power derivative `sutton_rlx_lp` | `signoff/sutton_rlx_lp.toml` | lp-2 with its ECO, `eco_lp`, `make GRADE=lp eco` | `SIGNOFF PASS`, 29 passed |
 | Stepping B0 `sutton_rlx_b0` | `signoff/sutton_rlx_b0.toml` | b0-2, an ECO on route-4's final database with the signal nets routed again, `eco_b0`, `make GRADE=b0 eco` | `SIGNOFF PASS`, 30 passed |
-| Stepping B1 `sutton_rlx_b1` | `signoff/sutton_rlx_b1.toml` | none: its patch names release 1.3's B0 nets | not signed off |
+| Stepping B1 `sutton_rlx_b1` | `signoff/sutton_rlx_b1.toml` | b1-2, a metal-only change of b0-2 from its spare cells, `eco_b1`, `make GRADE=b1 eco` | `SIGNOFF PASS`, 30 passed |
 
 The RTL has a three-entry pending buffer (design review row B1). Its synthesis gives 59,990
 cells: 7,745 um2 of standard cells and 2,202 um2 of SRAM (the specification's Size section has
@@ -185,9 +186,36 @@ route-4's final database. Figures from that run and `make GRADE=b0 -k checks`:
 | Margin table | within its margin | missed: B0 keeps route-4's placement and tree, with no post-CTS database of its own | `make GRADE=b0 margin-table` |
 | RC fit spread | 90% within 15% | mean +3.21%, 74.0% of 5,399 nets (missed) | `make GRADE=b0 rc-fit` |
 
-B1 has no layout with the mends. Its metal-only patch `flow/b1/clear_keeps_events.eco` names
-the nets of release 1.3's B0 netlist, and a patch for b0-2's netlist has not been written, so
-`make GRADE=b1 eco` stops in its spare mapping. Release 1.4 builds at de0f6b8.
+With the mends, B1 is b1-2: `make GRADE=b1 eco` maps the 28 gates of
+`flow/b1/clear_keeps_events.eco`, written for b0-2's netlist, onto B0's free spares
+(`ECO_MAP PASS 28 gates on spares, 13 register data pins and 0 other loads moved`), proves the
+patched netlist against B1's synthesis (`ECO_PROOF PASS 13 changed data pins equal the
+synthesis, 30863 other points equal the start`), and routes the 75 changed nets; the detailed
+route was clean in its first round. Release 1.4's patch, which names release 1.3's B0 nets, is
+kept in `flow/b1/release_1_4/` outside the build; it runs at de0f6b8, where it is
+`flow/b1/clear_keeps_events.eco`.
+
+**Verdict: `SIGNOFF PASS sutton_rlx_b1: 30 passed; not applicable: antenna, rebuilt, levels, record`** in B1's sign-off run with `--record`, with `[frozen]` against
+b0-2's final database. Figures from that run and `make GRADE=b1 -k checks`:
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup at SS | no violation | +4.7 ps (`front_ready[2]`); +147.5 ps at TT, +226.8 ps at FF | B1 sign-off |
+| Hold | no violation | +5.7 ps at FF (`scan_in[13]`), +13.0 ps at SS | B1 sign-off |
+| Changed data pins, setup SS / hold FF | no violation | +123.2 / +36.5 ps over 13 pins | `make GRADE=b1 cone-slack` |
+| Frozen: ports, pins, pin order, outline, clock tree, base layers, M8, V8, M9 | unchanged | passed; 0 cells added, removed, resized or moved, 75 nets rerouted | B1 sign-off |
+| Masks of the change | metal only | M1 to M6, V1 to V5; no placed cell or cell definition changed | `make GRADE=b1 b1-layers` |
+| Skew, insertion delay | 80 ps, 350 ps | 43.7 ps, 312.2 ps | `make GRADE=b1 check-clock` |
+| SLVT share | at most 25% | 0.99% of 61,320 cells | `make GRADE=b1 check-cells` |
+| Idle standard-cell power | at most 15% | 2.85% (0.817 of 28.716 mW) | `make GRADE=b1 idle-power` |
+| IR drop | at most 3% | VDD 1.28%, VSS 1.34% | B1 sign-off |
+| Scan shift | the same chains | 16 chains, longest 673 | `make GRADE=b1 scan-shift` |
+| Power on the workload | reported | 98.69 mW | B1 sign-off |
+| Bench | 4.5, 8, 10 | 4.978, 8, 8 | B1 sign-off |
+| Mutants, coverage | 85% and 70%, 90% | 28 of 30, 20 of 20; 99.79% lines, 98.62% branches | B1 sign-off |
+| Spare cells | about 1% | 28 taken, 522 left in 50 groups (0.86%), worst distance to a spare 30.2 um | `make GRADE=b1 spare-inventory` |
+| Margin table | within its margin | missed: B1 keeps route-4's placement and tree, with no post-CTS database of its own | `make GRADE=b1 margin-table` |
+| RC fit spread | 90% within 15% | mean +3.12%, 74.1% of 5,404 nets (missed) | `make GRADE=b1 rc-fit` |
 
 On B0's and B1's mended RTL:
 
@@ -237,7 +265,7 @@ runs, not releases.
 | `make b0-sources`, `make b1-sources` | Check that the steppings' register blocks equal the released file with `rtl_b0/*.patch`, and B0's with `rtl_b1/*.patch` (part of `make ci`) |
 | `make power-split`, `make tree-power` | Release 1.0's sign-off power by SRAM pin and unit, with each bank's accesses; the workload's power on a post-tree database (`TREE_DB`) |
 
-`make signoff` exits with status 2 at every level, from the RC fit, whose spread target is open, and at release 1.0's design, the derivative and B0 from the margin table too. At B1 it stops in the spare mapping of B1's patch. `make views` ends with the margin table's check, so it exits with status 2 at release 1.0's design and the derivative, after every view is written.
+`make signoff` exits with status 2 at every level, from the RC fit, whose spread target is open, and at release 1.0's design, the derivative, B0 and B1 from the margin table too. `make views` ends with the margin table's check, so it exits with status 2 at release 1.0's design and the derivative, after every view is written.
 
 `.ci/run` installs what it can and runs `make ci`.
 
@@ -257,7 +285,7 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 | `tb/` | Top-level testbench, SRAM model, the register block's unit testbench for B0 and B1 |
 | `model/` | Transaction-level reference model, Murphi models |
 | `constraints/` | `func.sdc` and `shift.sdc`; the grade's `func_1100.sdc` and `shift_1100.sdc`, written from them by `grade.py`; the derivative's `func_lp.sdc` and `shift_lp.sdc` |
-| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/`; B0's synthesis settings, change finder, ECO stage and spare cells in `flow/b0/`; B1's ECO netlist, term finder, spare mapper, proof, stage and layer comparison in `flow/b1/` |
+| `flow/` | ORFS configuration, technology set-up and Tcl hooks; the derivative's variant in `flow/lp/`; B0's synthesis settings, change finder, ECO stage and spare cells in `flow/b0/`; B1's ECO netlist, term finder, spare mapper, proof, stage and layer comparison in `flow/b1/`, and release 1.4's patch, outside the build, in `flow/b1/release_1_4/` |
 | `scripts/` | The project's own checks and reports (leakage, path causes, power split, tree power, trace comparison) |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, design review |
@@ -267,9 +295,6 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy
 
 Every miss stands in `signoff/pending` with its figure. The open items are these:
 
-- Stepping B1 has no layout with the reset mends: its patch names release 1.3's B0 nets, and a
-  patch for b0-2 has not been written. Release 1.4, which carries both reset faults, is the only
-  B1 layout.
 - B0's ECO no longer keeps release 1.0's signal routing: on route-4 the patch's nets, routed
   around the old wires, left 93 to 109 router markers, so b0-2 routes every signal net again and
   keeps only the placement and the clock tree.
@@ -314,8 +339,9 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   route-4 the derates take up to 43.5 ps of input setup slack at SS and 18.3 ps of input hold
   slack at FF. Timed by the views with the derates and without an input driver, the scan inputs
   on `clk` miss hold (-9.9 ps at SS, -4.3 ps at FF on route-4; the grade and the derivative
-  alike), so the scan controller must drive them through a cell no faster than
-  `BUFx2_ASAP7_75t_L`, or give them at least 10 ps of minimum delay.
+  alike; -11.7 ps at SS on B0 and B1), so the scan controller must drive them through a cell no
+  faster than `BUFx2_ASAP7_75t_L`, or give them at least 10 ps of minimum delay (12 ps on B0
+  and B1).
 - The derivative only: the register groups that the measurement favours are not gated. One gate
   a merge lane would save about 1.8 mW net of its own power, one an entry of the pending buffer
   0.5 to 1.4 mW, and one a 64-flag group of the bitmap 0.24 mW (runs/lp-measure.rst, estimates
