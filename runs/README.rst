@@ -319,7 +319,7 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 8,691
      - reset-mends.rst
    * - b1-2 (B1's metal-only change of b0-2)
-     - 481c45d, patch and stage of COMMIT_B1
+     - 481c45d, patch and stage of 92f3f56
      - metal-only change of b0-2's GDS, signed off
      - +4.6 (sign-off +4.7)
      - 0

@@ -17,8 +17,8 @@ grade's and the derivative's timing ECO (`signoff/pending`).** The figures below
 layouts built from the RTL, constraints and flow of commit 481c45d, which later commits leave
 unchanged for the first three levels, and from each level's whole sign-off run with `--record`
 and the configurations of commit 71a5d9e; B0's from its ECO stage of commit bbdc214 on route-4,
-and B1's from its patch, stage and sign-off configuration of the commit that added
-runs/route-b1-2.png, on B0's layout (runs/reset-mends.rst).
+and B1's from its patch, stage and sign-off configuration of commit 92f3f56 on B0's layout
+(runs/reset-mends.rst).
 
 The two mends are in the RTL of every level (interface note, Rounds and Resets): an end in IDLE
 is answered only while no start is offered, so a start and an end held through a core reset
