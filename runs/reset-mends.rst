@@ -547,8 +547,8 @@ mended RTL:
      - 16 of 16, 4.978 and 8.0 updates a cycle, 8 cycles
      - 16 of 16, the same figures (B1's sign-off, and ``make bench-b1`` in ``make ci``)
    * - Unit bench and its mutants
-     - ``REGS_UNIT PASS``, 823 reads; 10 of 10 caught
-     - ``REGS_UNIT PASS``, 1,040 reads; 22 of 22 caught
+     - ``REGS_UNIT PASS``, 823 reads; 12 of 12 caught
+     - ``REGS_UNIT PASS``, 1,040 reads; 24 of 24 caught
    * - Four-state check of the level's own synthesized netlist
      - ``XCHECK PASS`` on ``base_b0``
      - ``XCHECK PASS`` on ``base_b1``
@@ -586,4 +586,8 @@ What was not run
   case with the start and the end; that case was seen to fail with only ``sutton_round.sv``
   unmended. The four-state check sees the register fault only as unknown outputs, and the
   top-level bench checks only that no access completes before the hold-off ends, while the unit
-  bench checks its exact length of 63 edges. No mutant of the hold-off length was added.
+  bench checks its exact length of 63 edges. Two mutants of the hold-off were added to the
+  unit bench's list of each stepping after b1-2's checks, and both are caught on B0 and B1
+  (``regs_*_holdoff_short``, 62 edges: "access at edge 68 inside a core reset or its hold-off,
+  first allowed edge 69"; ``regs_*_holdoff_ignored``: access at edge 17), so ``make
+  regs-unit-mutants`` gives 12 of 12 and ``make regs-unit-b1-mutants`` 24 of 24.

@@ -223,7 +223,7 @@ On B0's and B1's mended RTL:
 |---|---|---|
 | Top-level bench, B1 (in `make ci`) | 16 of 16 runs; 4.978 and 8.0 updates a cycle, 8 cycles | `make bench-b1` |
 | Top-level bench, B0 | 16 of 16 runs; 4.978 and 8.0 updates a cycle, 8 cycles | `signoff run signoff/sutton_rlx_b0.toml --only lock,design,bench` |
-| Register block unit bench, B0 and B1 | pass, 823 and 1,040 reads checked; 10 of 10 and 22 of 22 mutants caught | `make regs-unit regs-unit-b1` and their mutants |
+| Register block unit bench, B0 and B1 | pass, 823 and 1,040 reads checked; 12 of 12 and 24 of 24 mutants caught, two of each of the hold-off | `make regs-unit regs-unit-b1` and their mutants |
 | Four-state reset, RTL | pass, power-up case included | `make GRADE=b0 xcheck`, `make GRADE=b1 xcheck` |
 | Four-state reset, B0's and B1's own synthesized netlists | pass | `make GRADE=b0 xcheck-netlist`, `make GRADE=b1 xcheck-netlist` |
 
@@ -328,8 +328,9 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   (that case was seen to fail with the round control alone unmended). The four-state check sees
   the register fault only as unknown outputs. The top-level bench checks only that no access
   completes inside the hold-off; the unit bench checks its length of 63 edges exactly, on B0's
-  and B1's register blocks, while release 1.0's block is covered by the four-state check and
-  the top-level bench. No mutant of the hold-off's length was added.
+  and B1's register blocks (a hold-off one edge short, and one ignored, are among its caught
+  mutants), while release 1.0's block is covered by the four-state check and the top-level
+  bench only.
 - Release 1.0's flow judges slew in `repair_design` on estimates with no margin for their
   spread, and its ECO repairs what extraction of the routed run shows (57 pins on route-4). The
   grade's flow keeps a 20% margin; release 1.0's flow is kept as it is.
