@@ -102,7 +102,12 @@ signoff/sutton_rlx.toml -j 6 --record`` (35.3 minutes, beside other runs), print
 
 The flow's final report, which times the flow's own SDC, reads -0.9 ps of hold at FF on
 ``scan_in[13]`` to ``g_bank[1].u_merge/first_vertex[7]``'s scan input, where sign-off's modes
-read +6.4 ps. Sign-off's figure is the one that counts, and the difference was not traced.
+read +6.4 ps. Sign-off's figure is the one that counts. The difference, traced after b1-2, is
+the reference of the port budgets: with both corners loaded the SDC's ``at_mean_arrival`` picks
+the register nearest the mean arrival at both at once, ``g_lane[6].u_ingress/slot_vertex[26]``
+(146.2 ps at FF), and with the fast corner alone, as in sign-off,
+``u_bitmap/g_slice[6].bits[137]`` (153.4 ps). Route-4's database timed at FF alone gives
++6.41 ps on that path.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +580,6 @@ What was not run
 
 - The router's markers left by the grade's and the derivative's ECO were not compared with the
   drawn layout beyond sign-off's sampled DRC windows and LVS.
-- The flow's final report and sign-off disagree on route-4's hold at ``scan_in[13]`` (-0.9 and
-  +6.4 ps), and the cause was not traced.
 - ``make views`` ran on route-4, route-1100-2, lp-2, b0-2 and b1-2, and the integration notes'
   port figures come from them. Timed by the views with the derates and no input driver, the
   scan inputs on ``clk`` miss hold by up to 9.9 ps at SS on route-4 and 11.7 ps on b0-2 and

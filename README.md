@@ -73,8 +73,9 @@ before route-4 was run. route-4 is the first run checked against a table that it
 and it misses it: one bitmap flag is 81.1 ps above its signed-off slack and the next endpoints
 42.5 ps (runs/reset-mends.rst). The table stays as frozen.
 
-The flow's final report reads -0.9 ps of hold at FF on `scan_in[13]`, timed against the flow's
-own SDC, where sign-off reads +6.4 ps. The runs and their records are in `runs/`, and the
+The flow's final report reads -0.9 ps of hold at FF on `scan_in[13]`, where sign-off reads
++6.4 ps: with both corners loaded, the SDC takes another register as the reference of the port
+budgets (Open, below). The runs and their records are in `runs/`, and the
 recorded sign-off figures in `runs/signoff.csv`.
 
 ## Speed grade of 1.1 GHz (sutton_rlx_1100)
@@ -321,8 +322,15 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   condition of `u_regs.dropped_any` in bank 0, and the enable of one slice clock gate stuck at
   1, which costs power only.
 - Setup at SS is met by 1.4 ps on route-4 (route-3: 10.5 ps), on the grant loop between lane
-  gates, and the flow's final report, which times the flow's own SDC, reads -0.9 ps of hold at FF
-  on `scan_in[13]` where sign-off reads +6.4 ps. The difference was not traced.
+  gates.
+- The flow's final report and ECO time both corners in one session, and there the SDC's
+  `at_mean_arrival` takes as the port budgets' reference the register nearest the mean clock
+  arrival at both corners at once, where sign-off, one corner a session, takes the nearest at
+  that corner. On route-4 the flow's reference arrives 7.3 ps earlier at FF
+  (`g_lane[6].u_ingress/slot_vertex[26]`, 146.2 ps, against `u_bitmap/g_slice[6].bits[137]`,
+  153.4 ps), so its final report reads -0.9 ps of hold on `scan_in[13]`; timed at FF alone, the
+  same database gives sign-off's +6.4 ps. The flow's port figures can therefore differ from
+  sign-off's by a few ps either way.
 - The tests of the reset mends have gaps. The top-level bench stops at ten errors, so on the
   fully unmended RTL it never reaches its case with a start and an end held through a reset
   (that case was seen to fail with the round control alone unmended). The four-state check sees
