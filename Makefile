@@ -177,7 +177,8 @@ else
 # grade's clock, so each stage runs by its do- target, and these rules follow its inputs.
 # Floorplan, placement and the clock tree run on 4 threads and the rest on 8, each pinned,
 # since a stage repeats exactly only at a fixed thread count.
-GRADE_FLOW_INPUTS := flow/config.mk $(FLOW_CONFIG) flow/layer_rc.tcl $(wildcard flow/scripts/*.tcl) \
+GRADE_FLOW_INPUTS := flow/config.mk $(FLOW_CONFIG) flow/layer_rc.tcl \
+	$(filter-out flow/scripts/eco_%.tcl,$(wildcard flow/scripts/*.tcl)) \
 	$(FUNC_SDC) $(TECH_DIR)/tech.mk
 ORFS_GRADE = $(ORFS) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" $(GRADE_ARGS)
 
@@ -334,15 +335,33 @@ $(ECO_RESULTS)/6_final.gds: $(B1_ECO)/edits.tcl $(START_RESULTS)/6_final.spef fl
 else
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_repair.tcl \
-		$(FUNC_SDC)
+		flow/scripts/eco_reroute.tcl $(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
 		SUTTON_BASE_RESULTS=$(RESULTS) RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_reroute_steps)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" do-6_report do-gds
 endif
+
+# The whole-block route after the timing ECO, which acts only where the ECO left router markers.
+# The ECO then runs again from the rerouted database and its extraction, and must leave none.
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/sutton_rlx/$(ECO_VARIANT)
+define eco_reroute_steps
+$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+	RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute run
+if [ -s $(ECO_RESULTS)/rerouted/6_final.odb ]; then \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(call dont_use,TECH_DONT_USE)" \
+		SUTTON_BASE_RESULTS=$(ECO_RESULTS)/rerouted RUN_SCRIPT=$(PROJECT)/flow/scripts/eco_repair.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_rerouted run || exit 1; \
+	test -s $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	if [ -s $(ECO_REPORTS)/eco_route_drc.rpt ]; then \
+		echo "eco: the ECO after the whole-block route left router markers"; exit 1; \
+	fi; \
+fi
+endef
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, from the functional SDC without

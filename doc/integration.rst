@@ -349,8 +349,8 @@ The grade ``sutton_rlx_1100`` (specification, Speed grade of 1.1 GHz) has the sa
 scan and clocks as release 1.0, with ``clk`` at 909 ps and every core-clock budget at its share of
 that period: 364 ps on the update lanes, 409 ps on the round handshake and ``rst_n``, 455 ps on
 the frontier lanes and the scan ports. ``make GRADE=1100 views`` builds the same set of views as
-release 1.0 into ``build/views_1100/`` from the grade's layout, route-1100-2 with its ECO (flow
-variant ``eco_1100``), each Liberty view in a session of its own corner, with the grade's SDC of
+release 1.0 into ``build/views_1100/`` from the grade's layout, route-1100-3 (flow variant
+``eco_1100``), each Liberty view in a session of its own corner, with the grade's SDC of
 each mode and set-up (its margin table is ``flow/setup_margins_1100.mk``).
 
 The table is ``build/views_1100/sutton_rlx_ports.txt``, read in the same way as the one above;
@@ -370,206 +370,204 @@ table above, against its own budgets.
      - Release 1.0 (SS, FF)
    * - ``clk`` insertion delay, min to max tree path
      -
-     - 201.0 to 249.5
-     - 131.5 to 163.7
+     - 201.6 to 250.3
+     - 132.2 to 164.0
      -
      -
      - 201.6 to 254.2, 131.8 to 165.9
    * - ``reg_clk`` insertion delay, min to max tree path
      -
-     - 45.9 to 50.8
+     - 45.9 to 50.9
      - 30.7 to 34.3
      -
      -
      - 46.3 to 51.6, 30.9 to 34.8
    * - ``upd_*`` inputs, worst setup
      - 364 max
-     - 190.9
-     - 74.7
-     - +104.6
-     - +306.6
+     - 197.9
+     - 94.1
+     - +96.9
+     - +287.0
      - +122.3, +334.7
    * - ``upd_*`` inputs, worst hold
      - 0 min
-     - 152.9
-     - 117.5
-     - +48.0
-     - +14.0
+     - 152.5
+     - 117.0
+     - +49.1
+     - +15.3
      - +63.9, +25.7
    * - ``front_ready``, worst setup
      - 455 max
-     - 106.9
-     - 50.1
-     - +97.6
-     - +240.2
+     - 103.0
+     - 44.3
+     - +100.8
+     - +245.7
      - +63.2, +270.2
    * - ``front_ready``, worst hold
      - 0 min
-     - 140.2
-     - 104.2
-     - +60.8
-     - +27.3
+     - 139.5
+     - 104.1
+     - +62.1
+     - +28.1
      - +96.8, +41.6
    * - ``round_*_valid`` and ``rst_n``, worst setup
      - 409 max
-     - 39.3
-     - -7.5
-     - +211.2
-     - +343.8
+     - 36.7
+     - -9.2
+     - +213.0
+     - +345.2
      - +249.3, +389.6
    * - ``round_*_valid`` and ``rst_n``, worst hold
      - 0 min
-     - 142.4
-     - 109.2
-     - +58.6
-     - +22.3
+     - 143.8
+     - 110.2
+     - +57.9
+     - +22.0
      - +59.7, +25.6
    * - ``reg_*`` inputs, worst setup
      - 4000 max on ``reg_clk``
-     - 267.1
-     - 129.6
-     - +5682.1
-     - +5836.1
+     - 264.2
+     - 129.0
+     - +5684.9
+     - +5836.6
      - +5678.9, +5831.5
    * - ``reg_*`` inputs, worst hold
      - 0 min
-     - -2.0
-     - 9.2
-     - +47.9
-     - +21.4
+     - -1.5
+     - 9.5
+     - +47.4
+     - +21.2
      - +47.6, +21.4
    * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
      - 455 max
-     - -89.3
-     - -75.1
-     - +293.8
-     - +365.4
+     - -85.1
+     - -76.0
+     - +288.9
+     - +366.0
      - +313.6, +405.5
    * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
      - 0 min
-     - 195.5
-     - 123.7
-     - +5.5
-     - +7.8
+     - 194.9
+     - 123.2
+     - +6.7
+     - +9.0
      - +5.0, +6.8
    * - ``scan_in[15]`` and ``scan_en``, worst setup
      - 455 max on ``reg_clk``
-     - 218.8
-     - 141.8
-     - +9275.4
-     - +9368.9
+     - 217.4
+     - 140.1
+     - +9276.7
+     - +9370.5
      - +9206.9, +9314.4
    * - ``scan_in[15]`` and ``scan_en``, worst hold
      - 0 min
-     - 22.9
-     - 15.5
+     - 22.8
+     - 15.4
      - +23.1
-     - +15.1
+     - +15.2
      - +46.5, +36.5
    * - ``upd_ready``, latest clock-to-output
      - 364 max
-     - 428.4
-     - 251.2
-     - +317.5
-     - +425.3
+     - 433.8
+     - 254.1
+     - +312.9
+     - +423.1
      - +382.1, +484.6
    * - ``upd_ready``, earliest clock-to-output
      - 0 min
-     - 369.0
-     - 225.6
-     - +119.5
-     - +61.9
+     - 369.9
+     - 226.3
+     - +119.6
+     - +62.3
      - +127.5, +64.7
    * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
      - 455 max
-     - 474.7
-     - 270.0
-     - +180.3
-     - +315.5
+     - 476.4
+     - 269.0
+     - +179.3
+     - +317.2
      - +195.5, +345.4
    * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
      - 0 min
-     - 341.4
-     - 208.5
-     - +91.9
-     - +44.8
+     - 341.7
+     - 208.9
+     - +91.5
+     - +45.0
      - +89.2, +43.0
    * - ``round_*_ready``, latest clock-to-output
      - 409 max
-     - 403.6
-     - 237.7
-     - +297.3
-     - +393.8
+     - 405.8
+     - 238.9
+     - +295.9
+     - +393.4
      - +355.3, +447.6
    * - ``round_*_ready``, earliest clock-to-output
      - 0 min
-     - 343.5
-     - 209.9
-     - +94.0
-     - +46.2
+     - 345.0
+     - 210.9
+     - +94.7
+     - +46.9
      - +88.5, +43.2
    * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
      - 4000 max on ``reg_clk``
-     - 172.4
-     - 95.0
-     - +5873.5
-     - +5935.7
+     - 173.0
+     - 95.4
+     - +5872.9
+     - +5935.3
      - +5871.2, +5933.8
    * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
      - 0 min
      - 155.2
      - 86.8
-     - +104.4
-     - +52.5
+     - +104.3
+     - +52.4
      - +104.4, +52.4
    * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
      - 455 max
-     - 369.7
-     - 222.9
-     - +285.2
-     - +362.7
+     - 370.5
+     - 226.1
+     - +285.1
+     - +360.1
      - +314.9, +400.1
    * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
      - 0 min
-     - 326.4
-     - 198.8
-     - +76.9
-     - +35.1
+     - 328.5
+     - 200.1
+     - +78.3
+     - +36.1
      - +75.3, +34.0
    * - ``scan_out[15]``, latest clock-to-output
      - 455 max on ``reg_clk``
-     - 211.6
-     - 122.4
-     - +9379.3
-     - +9453.3
+     - 215.3
+     - 124.2
+     - +9375.6
+     - +9451.4
      - +9341.5, +9413.4
    * - ``scan_out[15]``, earliest clock-to-output
      - 0 min
-     - 207.4
-     - 121.8
-     - +156.6
-     - +87.5
+     - 210.7
+     - 123.6
+     - +159.8
+     - +89.3
      - +149.7, +81.9
 
 Every port group of the grade has room at both corners, but the scan inputs on ``clk`` keep
-less hold room than the uncertainty. The clock tree's insertion delay is within 5 ps of release
-1.0's at each corner. The tightest setup is again on ``front_ready`` at SS, with 97.6 ps,
-67.6 ps after the uncertainty: the 45 ps that the budget lost was more than made up on the data
-path, which the grade's placement repair took to faster cells. The update lanes keep 104.6 ps
-of setup room at SS, against 122.3 ps on release 1.0: the period is 91 ps shorter, the outside
-delay 36 ps shorter, their worst setup at the pins 33 ps shorter and the max tree path 5 ps
-shorter. On hold the scan inputs on ``clk`` keep 5.5 ps at SS and 7.8 ps at FF, 2.5 and 0.2 ps
-short of the uncertainty, and the update inputs 14.0 ps at FF.
+less hold room than the uncertainty at SS. The clock tree's insertion delay is within 4 ps of
+release 1.0's at each corner. The tightest setup is on the update lanes at SS, with 96.9 ps,
+66.9 ps after the uncertainty, against 122.3 ps on release 1.0: the period is 91 ps shorter and
+the outside delay 36 ps shorter, and their worst setup at the pins is 26 ps shorter. ``front_ready``
+keeps 100.8 ps at SS. On hold the scan inputs on ``clk`` keep 6.7 ps at SS and 9.0 ps at FF, and
+the update inputs 15.3 ps at FF.
 
 With the SDC's derates (``build/views_1100/sutton_rlx_port_derates_slow.txt``, and ``_fast``)
-the worst input setup slack at SS is +54.1 ps on the update lanes and +52.7 ps on
-``front_ready``, and the derates take up to 43.2 ps of it; as for release 1.0, the chip adds that
+the worst input setup slack at SS is +47.0 ps on the update lanes and +55.8 ps on
+``front_ready``, and the derates take up to 42.5 ps of it; as for release 1.0, the chip adds that
 margin, since the views carry no derates. With the derates and the uncertainty, and without a
-driver, the least hold slack is -9.9 ps at SS and -3.7 ps at FF on the scan inputs on ``clk``,
-and +1.4 ps at FF on the update lanes. The sign-off timing, with ``BUFx2_ASAP7_75t_L`` at the
-inputs, gave +15.6 ps at SS on ``scan_in[14]`` and +6.3 ps at FF on ``scan_in[8]`` (the grade's
-sign-off run on route-1100-2, in the run record "Reset mends: the levels laid out again"), so
-the scan controller must drive these inputs as for release 1.0.
+driver, the least hold slack is -8.3 ps at SS and -2.6 ps at FF on the scan inputs on ``clk``,
+and +2.7 ps at FF on the update lanes. The sign-off timing, with ``BUFx2_ASAP7_75t_L`` at the
+inputs, gave +17.7 ps of hold slack at SS on ``scan_in[14]`` and +5.8 ps at FF on
+``upd_vertex[201]`` (the grade's sign-off run on route-1100-3, in the run record "Reset mends:
+the levels laid out again"), so the scan controller must drive these inputs as for release 1.0.
 
 The low-power derivative
 ------------------------
@@ -577,8 +575,8 @@ The low-power derivative
 The derivative ``sutton_rlx_lp`` (specification, Low-power derivative) is release 1.0 with the
 read and write clocks of each SRAM gated per access. It has the same pins, grid, scan, clocks and
 budgets as release 1.0, and its SDC of each mode is release 1.0's. ``make GRADE=lp views`` builds
-the same set of views into ``build/views_lp/`` from the derivative's layout, lp-2 with its ECO
-(flow variant ``eco_lp``), each Liberty view in a session of its own corner, with the derivative's
+the same set of views into ``build/views_lp/`` from the derivative's layout, lp-3 (flow variant
+``eco_lp``), each Liberty view in a session of its own corner, with the derivative's
 set-up (its margin table is ``flow/lp/setup_margins.mk``, 120 ps at placement and 40 ps after the
 clock tree).
 
@@ -599,222 +597,216 @@ the first table.
      - Release 1.0 (SS, FF)
    * - ``clk`` insertion delay, min to max tree path
      -
-     - 189.7 to 238.5
-     - 120.4 to 157.8
+     - 196.2 to 245.0
+     - 126.1 to 163.0
      -
      -
      - 201.6 to 254.2, 131.8 to 165.9
    * - ``reg_clk`` insertion delay, min to max tree path
      -
-     - 45.6 to 50.2
+     - 45.6 to 50.1
      - 30.3 to 33.8
      -
      -
      - 46.3 to 51.6, 30.9 to 34.8
    * - ``upd_*`` inputs, worst setup
      - 400 max
-     - 234.5
-     - 101.2
-     - +127.0
-     - +341.0
+     - 223.6
+     - 84.4
+     - +131.4
+     - +352.6
      - +122.3, +334.7
    * - ``upd_*`` inputs, worst hold
      - 0 min
-     - 140.1
-     - 107.5
-     - +49.7
+     - 145.8
+     - 113.1
+     - +50.4
      - +13.0
      - +63.9, +25.7
    * - ``front_ready``, worst setup
      - 500 max
-     - 177.3
-     - 70.6
-     - +84.2
-     - +271.6
+     - 175.6
+     - 62.3
+     - +79.4
+     - +274.7
      - +63.2, +270.2
    * - ``front_ready``, worst hold
      - 0 min
-     - 101.4
-     - 84.8
-     - +88.3
-     - +35.7
+     - 104.1
+     - 88.3
+     - +92.1
+     - +37.8
      - +96.8, +41.6
    * - ``round_*_valid`` and ``rst_n``, worst setup
      - 450 max
-     - 46.6
-     - -7.1
-     - +264.9
-     - +399.3
+     - 43.0
+     - -8.8
+     - +261.9
+     - +395.9
      - +249.3, +389.6
    * - ``round_*_valid`` and ``rst_n``, worst hold
      - 0 min
-     - 135.9
-     - 104.3
-     - +53.8
-     - +16.1
+     - 138.1
+     - 106.5
+     - +58.1
+     - +19.7
      - +59.7, +25.6
    * - ``reg_*`` inputs, worst setup
      - 4000 max on ``reg_clk``
-     - 290.1
-     - 153.5
-     - +5659.7
-     - +5812.7
+     - 294.6
+     - 149.8
+     - +5655.2
+     - +5816.4
      - +5678.9, +5831.5
    * - ``reg_*`` inputs, worst hold
      - 0 min
-     - -6.2
-     - 7.3
-     - +51.7
-     - +23.0
+     - -5.3
+     - 7.2
+     - +50.9
+     - +23.1
      - +47.6, +21.4
    * - ``scan_in[0]`` to ``scan_in[14]``, worst setup
      - 500 max
-     - -79.7
-     - -71.6
-     - +341.2
-     - +413.9
+     - -91.0
+     - -78.9
+     - +345.9
+     - +415.9
      - +313.6, +405.5
    * - ``scan_in[0]`` to ``scan_in[14]``, worst hold
      - 0 min
-     - 181.2
-     - 112.5
-     - +8.5
-     - +8.0
+     - 183.0
+     - 117.8
+     - +13.2
+     - +8.3
      - +5.0, +6.8
    * - ``scan_in[15]`` and ``scan_en``, worst setup
      - 500 max on ``reg_clk``
-     - 249.5
-     - 158.9
-     - +9200.3
-     - +9307.2
+     - 253.4
+     - 162.7
+     - +9196.5
+     - +9303.5
      - +9206.9, +9314.4
    * - ``scan_in[15]`` and ``scan_en``, worst hold
      - 0 min
-     - 20.6
-     - 13.7
-     - +24.9
-     - +16.6
+     - 20.8
+     - 13.9
+     - +24.7
+     - +16.4
      - +46.5, +36.5
    * - ``upd_ready``, latest clock-to-output
      - 400 max
-     - 439.0
+     - 439.3
      - 257.1
-     - +350.7
-     - +463.3
+     - +356.8
+     - +469.0
      - +382.1, +484.6
    * - ``upd_ready``, earliest clock-to-output
      - 0 min
-     - 381.0
-     - 230.9
-     - +142.5
-     - +73.1
+     - 379.7
+     - 230.3
+     - +134.7
+     - +67.3
      - +127.5, +64.7
    * - ``front_valid``, ``front_vertex``, ``front_distance``, latest clock-to-output
      - 500 max
-     - 445.1
-     - 251.0
-     - +244.6
-     - +369.4
+     - 439.4
+     - 252.2
+     - +256.8
+     - +373.9
      - +195.5, +345.4
    * - ``front_valid``, ``front_vertex``, ``front_distance``, earliest clock-to-output
      - 0 min
-     - 334.1
-     - 202.7
-     - +95.6
-     - +44.9
+     - 337.7
+     - 205.8
+     - +92.6
+     - +42.9
      - +89.2, +43.0
    * - ``round_*_ready``, latest clock-to-output
      - 450 max
-     - 392.0
-     - 232.7
-     - +347.7
-     - +437.7
+     - 390.7
+     - 232.6
+     - +355.5
+     - +443.6
      - +355.3, +447.6
    * - ``round_*_ready``, earliest clock-to-output
      - 0 min
-     - 339.9
-     - 207.2
-     - +101.4
-     - +49.4
+     - 340.4
+     - 207.9
+     - +95.4
+     - +44.9
      - +88.5, +43.2
    * - ``reg_ack`` and ``reg_rdata``, latest clock-to-output
      - 4000 max on ``reg_clk``
-     - 174.5
-     - 95.5
-     - +5871.1
-     - +5934.8
+     - 173.0
+     - 94.9
+     - +5872.6
+     - +5935.4
      - +5871.2, +5933.8
    * - ``reg_ack`` and ``reg_rdata``, earliest clock-to-output
      - 0 min
      - 154.9
      - 86.8
-     - +104.7
-     - +52.9
+     - +104.8
+     - +53.0
      - +104.4, +52.4
    * - ``scan_out[0]`` to ``scan_out[14]``, latest clock-to-output
      - 500 max
-     - 366.6
-     - 227.7
-     - +323.1
-     - +392.8
+     - 368.8
+     - 230.1
+     - +327.4
+     - +396.0
      - +314.9, +400.1
    * - ``scan_out[0]`` to ``scan_out[14]``, earliest clock-to-output
      - 0 min
-     - 316.8
-     - 194.1
-     - +78.3
-     - +36.4
+     - 324.3
+     - 199.8
+     - +79.3
+     - +36.8
      - +75.3, +34.0
    * - ``scan_out[15]``, latest clock-to-output
      - 500 max on ``reg_clk``
-     - 220.4
-     - 125.9
-     - +9325.2
-     - +9404.4
+     - 223.6
+     - 129.0
+     - +9322.0
+     - +9401.3
      - +9341.5, +9413.4
    * - ``scan_out[15]``, earliest clock-to-output
      - 0 min
-     - 216.4
-     - 125.6
-     - +166.2
-     - +91.8
+     - 219.7
+     - 128.8
+     - +169.6
+     - +95.1
      - +149.7, +81.9
 
 Every port group of the derivative has room at both corners, and the scan inputs on ``clk`` keep
 at least the uncertainty as hold room. The clock tree's insertion delay at the pins is within
-16 ps of release 1.0's at each corner, and its max tree path at SS is 15.7 ps shorter. The
-tightest setup is again on ``front_ready`` at SS, with 84.2 ps, 54.2 ps after the uncertainty,
-against 63.2 ps on release 1.0. Its worst setup at the pins is 5.3 ps shorter and that of the
-update lanes 11.0 ps longer, and the shorter tree path adds 15.7 ps to both, which leaves the
-update lanes 127.0 ps against 122.3 ps. The round handshake gains 15.6 ps of setup room and the
-scan inputs on ``clk`` 27.6 ps. No output has less than 244.6 ps of setup room or 36.4 ps of
-hold room. On hold the scan inputs on ``clk`` keep 8.5 ps at SS and 8.0 ps at FF, against 5.0
-and 6.8 ps on release 1.0, which leaves 0.5 ps at SS and none at FF after the uncertainty.
-Their worst hold arc at SS, from ``scan_in[13]``, is 15.5 ps shorter than release 1.0's, and
-their min tree path 11.9 ps shorter. Every other input group keeps at least 13.0 ps of hold
-room (the update lanes at FF).
+10 ps of release 1.0's at each corner; its max tree path at SS is 9.2 ps shorter. The
+tightest setup is again on ``front_ready`` at SS, with 79.4 ps, 49.4 ps after the uncertainty,
+against 63.2 ps on release 1.0, and the update lanes keep 131.4 ps against 122.3 ps. No output
+has less than 256.8 ps of setup room or 36.8 ps of hold room. On hold the scan inputs on ``clk``
+keep 13.2 ps at SS and 8.3 ps at FF, against 5.0 and 6.8 ps on release 1.0. Every other input
+group keeps at least 13.0 ps of hold room (the update lanes at FF).
 
 The derivative's clock check on the same layout (``make GRADE=lp checks``, run record "Reset
-mends: the levels laid out again") measured 248.0 to 292.6 ps at SS over every sink, with
-44.6 ps of skew, against 266.8 to 315.2 ps and 48.3 ps on release 1.0. Its 292.6 ps leave 57 ps
+mends: the levels laid out again") measured 260.7 to 304.4 ps at SS over every sink, with
+43.7 ps of skew, against 266.8 to 315.2 ps and 48.3 ps on release 1.0. Its 304.4 ps leave 45 ps
 of the insertion delay budget of 350 ps for the chip's own driver and edge, and the view's
-238.5 ps leave 112 ps.
+245.0 ps leave 105 ps.
 
 With the SDC's derates (``build/views_lp/sutton_rlx_port_derates_slow.txt``, and ``_fast``)
-the worst input setup slack at SS is +72.8 ps on the update lanes and +32.7 ps on
-``front_ready`` (release 1.0: +75.6 and +18.6 ps), and the derates take up to 43.4 ps of it.
+the worst input setup slack at SS is +77.8 ps on the update lanes and +28.5 ps on
+``front_ready`` (release 1.0: +75.6 and +18.6 ps), and the derates take up to 43.8 ps of it.
 As for release 1.0, the chip adds that margin, since the views carry no derates. On the outputs
-the derates take at most 11.4 ps of setup at SS and 4.8 ps of hold at FF, and all output groups
-meet both. With the derates and the uncertainty, and without a driver, all input groups but
-the scan inputs on ``clk`` meet hold, ``scan_in[15]`` and ``scan_en`` with the least slack,
-+5.0 ps at FF. The scan inputs on ``clk`` have -2.9 ps of hold slack at SS and +1.6 ps at FF
-(+20.6 and +17.2 ps without the derates), where release 1.0 has -9.9 and -4.3 ps.
+the derates take at most 11.2 ps of setup at SS and 5.2 ps of hold at FF, and all output groups
+meet both. With the derates and the uncertainty, and without a driver, every input group meets
+hold, the scan inputs on ``clk`` with the least slack: +0.2 ps at SS and +0.5 ps at FF (+25.4 and
++16.5 ps without the derates), where release 1.0 has -9.9 and -4.3 ps.
 
 The sign-off timing drives the inputs through ``BUFx2_ASAP7_75t_L``, as the SDC does, and gave
-+21.1 ps of hold slack at SS on ``scan_in[13]`` and +8.2 ps at FF on ``scan_in[12]`` with the
-derates and the uncertainty (the derivative's sign-off run on lp-2, in the run record "Reset
-mends: the levels laid out again"). The two timings differ in that driver. The scan controller
-must therefore drive the scan inputs on ``clk`` through a cell no faster than
++17.9 ps of hold slack at SS on ``scan_in[0]`` with the derates and the uncertainty, and
++6.3 ps at FF on a register path (the derivative's sign-off run on lp-3, in the run record
+"Reset mends: the levels laid out again"). The views leave 0.2 ps at SS without a driver, so
+the scan controller should still drive the scan inputs on ``clk`` through a cell no faster than
 ``BUFx2_ASAP7_75t_L``, or give them a minimum delay of at least 10 ps, as for release 1.0.
 
 Stepping B0
@@ -1091,6 +1083,11 @@ configuration are its own. The two tables are regenerated on its own first route
      - Repairs slew and capacitance, setup and hold on the routed database, routes the changes
        and extracts the result, with a hold margin of 6 ps taken from route-2 and a slew margin
        of 20% taken from route-3
+   * - ``flow/scripts/eco_reroute.tcl``
+     - Keeps
+     - Where the ECO's detailed route left router markers, routes every signal net of the block
+       again, keeping placement and the clock tree, for the ECO to run again from the result
+       (``make eco``)
    * - ``flow/scripts/final_layers.tcl``
      - Keeps
      - Gives the kit's M8 and M9 resistance to the drop analysis

@@ -328,3 +328,23 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 0
      - 8,691
      - reset-mends.rst
+   * - route-1100-3 (route-1100-2's ECO routed again whole, and the ECO again)
+     - COMMIT_RR
+     - GDS, signed off
+     - +2.8 (sign-off +2.8)
+     - 0
+     - +6.1 (sign-off +5.8)
+     - not recorded
+     - 0 (the ECO before the whole-block route: 20 router markers)
+     - 8,661
+     - reset-mends.rst
+   * - lp-3 (lp-2's ECO routed again whole, and the ECO again)
+     - COMMIT_RR
+     - GDS, signed off
+     - +12.0 (sign-off +12.0)
+     - 0
+     - +6.3 (sign-off +6.3)
+     - not recorded
+     - 0 (the ECO before the whole-block route: 121 router markers)
+     - 8,613
+     - reset-mends.rst

@@ -4,7 +4,8 @@ Reset mends: the levels laid out again
 Two reset faults were found in the RTL that all five levels share, and both are mended in
 commit 481c45d. Release 1.0's design, the grade and the derivative were then laid out again from
 synthesis with the RTL, constraints and flow of that commit (route-4, route-1100-2 and lp-2), and
-each gave ``SIGNOFF PASS``. Stepping B0's ECO on route-4's final database routed only once its
+each gave ``SIGNOFF PASS``; the grade's and the derivative's ECO left router markers, and were
+routed again whole and repaired (route-1100-3 and lp-3, ``SIGNOFF PASS``). Stepping B0's ECO on route-4's final database routed only once its
 signal nets were routed again over the whole block (b0-2). Stepping B1 was then made again from
 b0-2's spare cells by metal only, with a patch written for b0-2's netlist (b1-2), and gave
 ``SIGNOFF PASS``.
@@ -278,6 +279,128 @@ markers are errors of the drawn layout was not settled, and it stays open.
      - 524.2, 58.71 uW
      - ``scripts/leakage.tcl``
 
+The grade and the derivative routed again: route-1100-3 and lp-3
+----------------------------------------------------------------
+
+The router's markers on route-1100-2 and lp-2 sat beside the ECO's new hold buffers by the west
+edge, where B0's patch met the same kind of marker, and there routing every signal net again
+had left none. ``make eco`` therefore got a stage after the ECO, ``flow/scripts/eco_reroute.tcl``:
+where the ECO's detailed route left markers, it removes every signal wire but the clock tree's,
+routes the block again from global routing with placement and the clock tree kept, and writes
+the result and its extraction as the base of a second run of the ECO
+(``flow/scripts/eco_repair.tcl`` unchanged), which must leave no marker. Where the ECO's route is
+clean, the stage writes nothing: on route-4's results it printed ``eco_reroute: the ECO's
+detailed route left no marker, so its routing stays``, and route-4's database is unchanged
+(``6_1_fill.odb`` sha1 f48cd55d).
+
+A first try routed the block again and went straight to the final report, without the second
+ECO. Its sign-off on the derivative failed on hold alone, by 1.7 ps at FF and 0.2 ps at TT on
+``scan_in[13]`` to ``g_bank[1].u_merge/near_vertex[2]``'s scan input (1 of 21,617 endpoints),
+and both sign-off runs were stopped; the new wires move setup and hold, so the ECO now runs
+again after the route. Both levels were then built again from their routed runs by ``make
+GRADE=1100 eco-layout`` and ``make GRADE=lp eco-layout``, side by side on 8 threads each. The
+first ECO repeated route-1100-2's and lp-2's logs line for line (94 and 7 new cells, then 20 and
+121 markers), and the new stages printed::
+
+    route-1100-3  eco_reroute: the ECO's detailed route left 20 markers, so the block is routed again
+                  eco_reroute: wires of 61364 signal nets removed
+                  violations 20599, 2439, 1527, 62, 5, 2, 2, 0 (19.5 minutes)
+                  eco_reroute: detailed route clean
+                  eco before: setup at slow 2.8 ps, hold at fast 4.8 ps
+                  eco: 9 new cells, 9 nets to route again
+                  eco: detailed route clean
+                  eco extracted: setup at slow 2.8 ps, hold at fast 6.1 ps
+    lp-3          eco_reroute: the ECO's detailed route left 121 markers, so the block is routed again
+                  eco_reroute: wires of 60993 signal nets removed
+                  violations 20324, 2443, 1690, 45, 4, 4, 0 (19.7 minutes)
+                  eco_reroute: detailed route clean
+                  eco before: setup at slow 12.0 ps, hold at fast -1.8 ps
+                  eco: 2 new cells, 0 nets to route again
+                  eco: detailed route clean
+                  eco extracted: setup at slow 12.0 ps, hold at fast 6.3 ps
+
+(lines joined; the first ECO's marker report is kept as ``eco_route_drc_before_reroute.rpt``).
+The grade's second ECO added seven hold buffers and two buffers of ``repair_design`` (a
+long-wire and a slew buffer), the derivative's two hold buffers. Sign-off with ``--record``, ``-j 6`` each, side by side::
+
+    SIGNOFF PASS sutton_rlx_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS sutton_rlx_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both with 0 shorts, 0 rule violations and 0 opens in the routing check, and LVS and the DRC deck
+on its sampled windows passing. Placement is route-1100-2's and lp-2's but for the new cells, so
+the layout pictures ``route-1100-2.png`` and ``lp-2.png`` show these layouts too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1100-2
+     - route-1100-3
+     - lp-2
+     - lp-3
+     - Source
+   * - Router markers left
+     - 20 (19 shorts)
+     - 0
+     - 121 (39 shorts)
+     - 0
+     - the stages' reports
+   * - Setup at SS
+     - +7.2 ps
+     - +2.8 ps (``u_round/phase[2]`` to a bitmap flag)
+     - +8.6 ps
+     - +12.0 ps (lane 4 to lane 3)
+     - sign-off
+   * - Setup at TT, FF
+     - +146.3, +195.6 ps
+     - +150.3, +200.8 ps
+     - +155.5, +227.5 ps
+     - +154.6, +230.9 ps
+     - sign-off
+   * - Hold at FF, SS
+     - +5.5, +15.6 ps
+     - +5.8 (``upd_vertex[201]``), +17.7 ps
+     - +6.2, +21.1 ps
+     - +6.3, +17.9 ps
+     - sign-off
+   * - Power on the workload (TT), IR drop VDD and VSS
+     - 107.70 mW, 1.40%, 1.46%
+     - 107.69 mW, 1.40%, 1.46%
+     - 76.71 mW, 0.92%, 0.97%
+     - 76.70 mW, 0.92%, 0.97%
+     - sign-off
+   * - Skew, insertion delay
+     - 44.1, 310.6 ps
+     - 44.2, 311.9 ps
+     - 44.6, 292.6 ps
+     - 43.7, 304.4 ps
+     - ``make check-clock``
+   * - Idle standard-cell power
+     - 2.82%
+     - 2.82% (0.892 of 31.650 mW)
+     - 2.82%
+     - 2.83% (0.802 of 28.398 mW)
+     - ``make idle-power``
+   * - Margin table
+     - 74.9 ps against 75 (met)
+     - 79.0 ps against 75 (missed)
+     - 49.7 ps against 40 (missed)
+     - 52.4 ps against 40 (missed)
+     - ``make margin-table``
+   * - RC fit: mean, nets within 15%
+     - +3.41%, 71.1% of 5,344
+     - +4.16%, 71.9% of 5,319
+     - +3.33%, 70.9% of 5,408
+     - +4.19%, 72.6% of 5,392
+     - ``make rc-fit``
+
+XCHECK (RTL and netlist), the cell report and the scan shift passed on both. The derivative's
+clock check reads 11.8 ps more insertion delay at SS than on lp-2 although the clock tree's
+wires were kept; the cause was not traced. The SRAM clock pins' power (``make GRADE=lp
+tree-power``) and the trace comparison, which runs on the RTL, were not run again. The grade's
+frozen margin table, which route-1100-2 met by 0.1 ps, is missed by route-1100-3: its post-CTS
+database is the same, and its signed-off setup slack 4.4 ps lower.
+
 Margin tables against runs that they did not come from
 ------------------------------------------------------
 
@@ -288,11 +411,13 @@ refuses an existing table), and each new run was checked against it with ``make 
     route-4       MARGIN_TABLE FAIL post-CTS slack of the worst 1000 endpoints at most 81.1 ps above signed-off slack (margin 35 ps), mean 9.2
     route-1100-2  MARGIN_TABLE PASS post-CTS slack of the worst 1000 endpoints at most 74.9 ps above signed-off slack (margin 75 ps), mean 16.9
     lp-2          MARGIN_TABLE FAIL post-CTS slack of the worst 1000 endpoints at most 49.7 ps above signed-off slack (margin 40 ps), mean 7.9
+    route-1100-3  MARGIN_TABLE FAIL post-CTS slack of the worst 1000 endpoints at most 79.0 ps above signed-off slack (margin 75 ps), mean 17.0
+    lp-3          MARGIN_TABLE FAIL post-CTS slack of the worst 1000 endpoints at most 52.4 ps above signed-off slack (margin 40 ps), mean 9.6
 
 On route-4 one endpoint, bitmap flag ``g_slice[2].bits[46]``, stands at 81.1 ps, and the next
 ones at 42.5 ps and below (lane 4 and 5 ``slot_vertex`` bits, bank 0's ``out_distance``). The
 tables of release 1.0 and of the derivative therefore do not hold for a second run of the same
-flow, and the grade's holds by 0.1 ps. The tables stay as frozen, and the misses are listed in
+flow, and the grade's held by 0.1 ps on route-1100-2 and is missed on route-1100-3. The tables stay as frozen, and the misses are listed in
 ``signoff/pending``. The grade's earlier run route-1100, built with release 1.0's 35 ps after the
 tree, reached 73.4 ps, a miss of the table that it was built with. B0 and B1 keep release 1.0's
 placement and tree, so ``make GRADE=b0 margin-table`` and ``make GRADE=b1 margin-table`` now fail
@@ -578,8 +703,8 @@ new loads on ``end_without_start``; ``scan_out[15]`` comes 7.1 ps later at SS.
 What was not run
 ----------------
 
-- The router's markers left by the grade's and the derivative's ECO were not compared with the
-  drawn layout beyond sign-off's sampled DRC windows and LVS.
+- The router's markers that route-1100-2's and lp-2's ECO left were not compared with their drawn
+  layout; route-1100-3 and lp-3, routed again, have none.
 - ``make views`` ran on route-4, route-1100-2, lp-2, b0-2 and b1-2, and the integration notes'
   port figures come from them. Timed by the views with the derates and no input driver, the
   scan inputs on ``clk`` miss hold by up to 9.9 ps at SS on route-4 and 11.7 ps on b0-2 and

@@ -18,19 +18,19 @@ sutton_rlx,wire_length_um,414895
 sutton_rlx_1100,bench_ingress_to_write_cycles,8
 sutton_rlx_1100,bench_peak_updates_per_cycle,8
 sutton_rlx_1100,bench_sustained_updates_per_cycle,4.949
-sutton_rlx_1100,cell_area_um2,8660.3
+sutton_rlx_1100,cell_area_um2,8661.21
 sutton_rlx_1100,core_area_um2,24488.8
 sutton_rlx_1100,die_area_um2,25859.6
 sutton_rlx_1100,excepted_endpoints,21012
 sutton_rlx_1100,exceptions,9
-sutton_rlx_1100,hold_slack_ns,0.005478
+sutton_rlx_1100,hold_slack_ns,0.005799
 sutton_rlx_1100,max_delays_ns,0.909
 sutton_rlx_1100,period_ns,0.909
-sutton_rlx_1100,power_mw,107.702
-sutton_rlx_1100,setup_slack_ns,0.007191
+sutton_rlx_1100,power_mw,107.69
+sutton_rlx_1100,setup_slack_ns,0.002761
 sutton_rlx_1100,synth_cells,59982
 sutton_rlx_1100,timed_endpoints,53863
-sutton_rlx_1100,wire_length_um,411713
+sutton_rlx_1100,wire_length_um,410519
 sutton_rlx_b0,bench_ingress_to_write_cycles,8
 sutton_rlx_b0,bench_peak_updates_per_cycle,8
 sutton_rlx_b0,bench_sustained_updates_per_cycle,4.978
@@ -66,16 +66,16 @@ sutton_rlx_b1,wire_length_um,415969
 sutton_rlx_lp,bench_ingress_to_write_cycles,8
 sutton_rlx_lp,bench_peak_updates_per_cycle,8
 sutton_rlx_lp,bench_sustained_updates_per_cycle,4.978
-sutton_rlx_lp,cell_area_um2,8613.02
+sutton_rlx_lp,cell_area_um2,8613.16
 sutton_rlx_lp,core_area_um2,24488.8
 sutton_rlx_lp,die_area_um2,25859.6
 sutton_rlx_lp,excepted_endpoints,21044
 sutton_rlx_lp,exceptions,9
-sutton_rlx_lp,hold_slack_ns,0.006203
+sutton_rlx_lp,hold_slack_ns,0.006323
 sutton_rlx_lp,max_delays_ns,1
 sutton_rlx_lp,period_ns,1
-sutton_rlx_lp,power_mw,76.7099
-sutton_rlx_lp,setup_slack_ns,0.00862
+sutton_rlx_lp,power_mw,76.6967
+sutton_rlx_lp,setup_slack_ns,0.012047
 sutton_rlx_lp,synth_cells,60122
 sutton_rlx_lp,timed_endpoints,53911
-sutton_rlx_lp,wire_length_um,410774
+sutton_rlx_lp,wire_length_um,409611

@@ -11,14 +11,14 @@ vertices whose distance fell on four frontier lanes on its east edge. It is buil
 **Status: all five levels (release 1.0's design, the 1.1 GHz grade, the low-power derivative,
 steppings B0 and B1) are laid out again with the two reset mends, and each is signed off by the
 `signoff` command (`SIGNOFF PASS`: 29 checks at the first three, 30 at B0 and B1 with their
-frozen check). Open in the signed-off levels: the RC fit's spread, the margin tables of release
-1.0 and the derivative, B0's and B1's missed margin check, and router markers left by the
-grade's and the derivative's timing ECO (`signoff/pending`).** The figures below come from
-layouts built from the RTL, constraints and flow of commit 481c45d, which later commits leave
-unchanged for the first three levels, and from each level's whole sign-off run with `--record`
-and the configurations of commit 71a5d9e; B0's from its ECO stage of commit bbdc214 on route-4,
-and B1's from its patch, stage and sign-off configuration of commit 92f3f56 on B0's layout
-(runs/reset-mends.rst).
+frozen check). Open in the signed-off levels: the RC fit's spread, the margin tables of the
+first three levels, and B0's and B1's missed margin check (`signoff/pending`).** The figures
+below come from layouts built from the RTL, constraints and flow of commit 481c45d, which later
+commits leave unchanged for release 1.0's design, and from each level's whole sign-off run with
+`--record` and the configurations of commit 71a5d9e; the grade's and the derivative's from
+their ECO with the whole-block route of commit COMMIT_RR; B0's from its ECO stage of commit
+bbdc214 on route-4, and B1's from its patch, stage and sign-off configuration of commit 92f3f56
+on B0's layout (runs/reset-mends.rst).
 
 The two mends are in the RTL of every level (interface note, Rounds and Resets): an end in IDLE
 is answered only while no start is offered, so a start and an end held through a core reset
@@ -30,8 +30,8 @@ layouts released as 1.0 to 1.4 carry both faults. They still build at their rele
 | Level | Configuration | Layout | Verdict |
 |---|---|---|---|
 | Release 1.0's design `sutton_rlx` | `signoff/sutton_rlx.toml` | route-4 with its timing ECO, flow variant `eco`, `make eco` | `SIGNOFF PASS`, 29 passed |
-| 1.1 GHz grade `sutton_rlx_1100` | `signoff/sutton_rlx_1100.toml` | route-1100-2 with its ECO, `eco_1100`, `make GRADE=1100 eco` | `SIGNOFF PASS`, 29 passed |
-| Low-power derivative `sutton_rlx_lp` | `signoff/sutton_rlx_lp.toml` | lp-2 with its ECO, `eco_lp`, `make GRADE=lp eco` | `SIGNOFF PASS`, 29 passed |
+| 1.1 GHz grade `sutton_rlx_1100` | `signoff/sutton_rlx_1100.toml` | route-1100-3: route-1100-2 with its ECO, routed again whole and repaired, `eco_1100`, `make GRADE=1100 eco` | `SIGNOFF PASS`, 29 passed |
+| Low-power derivative `sutton_rlx_lp` | `signoff/sutton_rlx_lp.toml` | lp-3: lp-2 with its ECO, routed again whole and repaired, `eco_lp`, `make GRADE=lp eco` | `SIGNOFF PASS`, 29 passed |
 | Stepping B0 `sutton_rlx_b0` | `signoff/sutton_rlx_b0.toml` | b0-2, an ECO on route-4's final database with the signal nets routed again, `eco_b0`, `make GRADE=b0 eco` | `SIGNOFF PASS`, 30 passed |
 | Stepping B1 `sutton_rlx_b1` | `signoff/sutton_rlx_b1.toml` | b1-2, a metal-only change of b0-2 from its spare cells, `eco_b1`, `make GRADE=b1 eco` | `SIGNOFF PASS`, 30 passed |
 
@@ -86,34 +86,36 @@ the period, the crossing bound is 909 ps in both modes, and each SRAM is taken a
 flow differs from release 1.0's in three settings (`flow/config_1100.mk`): the flow's
 `repair_design` keeps a 20% slew and capacitance margin, placement repair works to 85 ps and
 post-tree repair to 35 ps of setup margin, and the lane clock gates' branches are balanced
-after the tree. The ECO stage is release 1.0's.
+after the tree. The ECO stage is release 1.0's: its detailed route on route-1100-2 left 20 router
+markers, so the block was routed again whole and the ECO ran again from the result (route-1100-3,
+run record "Reset mends: the levels laid out again").
 
-**Verdict: `SIGNOFF PASS sutton_rlx_1100: 29 passed`** on route-1100-2 with its ECO (flow
-variant `eco_1100`), in the grade's sign-off run with `--record`. Figures from that run and
-`make GRADE=1100 -k checks` on the same layout:
+**Verdict: `SIGNOFF PASS sutton_rlx_1100: 29 passed`** on route-1100-3 (flow variant
+`eco_1100`), in the grade's sign-off run with `--record`. Figures from that run and `make
+GRADE=1100 -k checks` on the same layout:
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS | no violation | +7.2 ps (`u_round/phase[2]` to a bitmap flag); +146.3 ps at TT, +195.6 ps at FF | sign-off |
-| Hold | no violation | +5.5 ps at FF (`upd_distance[196]`), +15.6 ps at SS | sign-off |
+| Setup at SS | no violation | +2.8 ps (`u_round/phase[2]` to a bitmap flag); +150.3 ps at TT, +200.8 ps at FF | sign-off |
+| Hold | no violation | +5.8 ps at FF (`upd_vertex[201]`), +17.7 ps at SS | sign-off |
 | Slew and capacitance | within Liberty's limits | 0 pins over | sign-off |
-| Skew, insertion delay | 80 ps, 350 ps | 44.1 ps, 310.6 ps | `make GRADE=1100 check-clock` |
-| SLVT share | at most 25% | 1.28% of 60,918 cells | `make GRADE=1100 check-cells` |
+| Skew, insertion delay | 80 ps, 350 ps | 44.2 ps, 311.9 ps | `make GRADE=1100 check-clock` |
+| SLVT share | at most 25% | 1.28% of 60,927 cells | `make GRADE=1100 check-cells` |
 | Static IR drop, 5.5 mW SRAMs | at most 3% | VDD 1.40%, VSS 1.46% | sign-off |
-| Idle standard-cell power at 909 ps | at most 15% | 2.82% (0.891 of 31.668 mW) | `make GRADE=1100 idle-power` |
-| Power on the workload (TT) | reported | 107.70 mW | sign-off |
+| Idle standard-cell power at 909 ps | at most 15% | 2.82% (0.892 of 31.650 mW) | `make GRADE=1100 idle-power` |
+| Power on the workload (TT) | reported | 107.69 mW | sign-off |
 | Scan shift | 16 chains | pass, longest 673 flops | `make GRADE=1100 scan-shift` |
 | Four-state reset | no X after reset | pass (RTL and netlist) | `make GRADE=1100 xcheck xcheck-netlist` |
-| Bench, mutants, coverage | as release 1.0 | 4.949 and 8.0 updates a cycle, 8 cycles; 28 of 30 and 20 of 20; 99.79% lines | sign-off |
-| Margin table of this flow | within the frozen table's margin | 74.9 ps against 75 ps (table 105 and 75 ps, written from route-1100) | `make GRADE=1100 margin-table` |
-| RC fit | mean within 5%, 90% of nets within 15% | mean +3.41%, 71.1% of 5,344 nets (spread missed) | `make GRADE=1100 rc-fit` |
-| Leakage of the cells, SS and TT | reported | 538.3 and 60.80 uW (release 1.0's design: 522.2 and 58.39 uW) | `scripts/leakage.tcl` |
+| Bench, mutants, coverage | as release 1.0 | 4.949 and 8.0 updates a cycle, 8 cycles; 28 of 30 and 20 of 20; 99.79% lines, 99.53% branches | sign-off |
+| Margin table of this flow | within the frozen table's margin | 79.0 ps against 75 ps (missed; table 105 and 75 ps, written from route-1100; route-1100-2 gave 74.9 ps) | `make GRADE=1100 margin-table` |
+| RC fit | mean within 5%, 90% of nets within 15% | mean +4.16%, 71.9% of 5,319 nets (spread missed) | `make GRADE=1100 rc-fit` |
+| Leakage of the cells, SS and TT | reported | 538.4 and 60.80 uW (release 1.0's design: 522.2 and 58.39 uW) | `scripts/leakage.tcl` |
 
-route-1100-2 is the first run that meets a grade table it did not make. The grade's earlier run
-route-1100, from which the table was written, was built with release 1.0's 35 ps after the tree
-and reached 73.4 ps, a miss of that margin (`signoff/pending`). The grade's ECO left 20 router
-markers on 38 nets (19 shorts) after its three rounds of routing; sign-off's DRC on its sampled
-windows and LVS passed (Open, below).
+The cells are route-1100-2's and nine that the second ECO added (seven hold buffers, a long-wire
+and a slew buffer). route-1100-2 met the grade's frozen margin table at
+74.9 ps; route-1100-3 has the same post-CTS database and 4.4 ps less signed-off setup slack, and
+misses it at 79.0 ps. The grade's earlier run route-1100, from which the table was written, was
+built with release 1.0's 35 ps after the tree and reached 73.4 ps (`signoff/pending`).
 
 ## Low-power derivative (sutton_rlx_lp)
 
@@ -125,32 +127,31 @@ files with a patch, and the flow variant in `flow/lp/`: the SRAM gates are fixed
 macros' clock pins, held off the tree and hung on their bank's subtree 10 ps before the median
 register arrival. No register group is gated (runs/lp-measure.rst).
 
-**Verdict: `SIGNOFF PASS sutton_rlx_lp: 29 passed`** on lp-2 with its ECO (flow variant
-`eco_lp`), in the derivative's sign-off run with `--record`. Figures from that run and `make
+**Verdict: `SIGNOFF PASS sutton_rlx_lp: 29 passed`** on lp-3 (flow variant `eco_lp`): lp-2
+with its ECO, whose detailed route left 121 router markers, routed again whole, with the ECO run
+again from the result. Figures from the derivative's sign-off run with `--record` and `make
 GRADE=lp -k checks` on the same layout:
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Power on the workload at TT, 5 mW per SRAM added | at most 85.0 mW | 76.71 mW (release 1.0's design: 98.70 mW) | sign-off |
-| SRAM clock pins on the workload | reported | `rclk` 11.56 mW, `wclk` 2.41 mW | `make GRADE=lp tree-power` on the final database and SPEF |
-| Setup at SS | no violation | +8.6 ps (grant loop); +155.5 ps at TT, +227.5 ps at FF | sign-off |
-| Hold | no violation | +6.2 ps at FF, +21.1 ps at SS | sign-off |
+| Power on the workload at TT, 5 mW per SRAM added | at most 85.0 mW | 76.70 mW (release 1.0's design: 98.70 mW) | sign-off |
+| SRAM clock pins on the workload | reported | `rclk` 11.56 mW, `wclk` 2.41 mW, on lp-2 (not run on lp-3) | `make GRADE=lp tree-power` on the final database and SPEF |
+| Setup at SS | no violation | +12.0 ps (lane 4 to lane 3 head); +154.6 ps at TT, +230.9 ps at FF | sign-off |
+| Hold | no violation | +6.3 ps at FF, +17.9 ps at SS | sign-off |
 | Slew and capacitance | within Liberty's limits | 0 pins over | sign-off |
-| Skew, insertion delay | 80 ps, 350 ps | 44.6 ps, 292.6 ps; 16 of 16 SRAM clock pins behind a gate of their own | `make GRADE=lp check-clock` |
-| SLVT share | at most 25% | 1.01% of 60,549 cells | `make GRADE=lp check-cells` |
+| Skew, insertion delay | 80 ps, 350 ps | 43.7 ps, 304.4 ps (lp-2: 44.6, 292.6 ps); 16 of 16 SRAM clock pins behind a gate of their own | `make GRADE=lp check-clock` |
+| SLVT share | at most 25% | 1.01% of 60,551 cells | `make GRADE=lp check-cells` |
 | Static IR drop | at most 3% | VDD 0.92%, VSS 0.97% | sign-off |
-| Idle standard-cell power | at most 15% | 2.82% (0.802 of 28.416 mW) | `make GRADE=lp idle-power` |
+| Idle standard-cell power | at most 15% | 2.83% (0.802 of 28.398 mW) | `make GRADE=lp idle-power` |
 | Scan shift | 16 chains | pass, longest 673 flops | `make GRADE=lp scan-shift` |
 | Four-state reset | no X after reset | pass (RTL and netlist) | `make GRADE=lp xcheck xcheck-netlist` |
 | Same function as release 1.0's design | qualified port traces equal | 12 runs, 396,430 cycles, 5,393,385 values equal | `make trace-compare` |
 | Bench, mutants, coverage | as release 1.0 | 4.978 and 8.0 updates a cycle, 8 cycles; 28 of 30 and 20 of 20; 99.80% lines, 99.07% branches | sign-off |
-| Margin table of this flow | within the frozen table's margin | 49.7 ps against 40 ps (missed; table 120 and 40 ps, written from lp-1) | `make GRADE=lp margin-table` |
-| RC fit | mean within 5%, 90% of nets within 15% | mean +3.33%, 70.9% of 5,408 nets (spread missed) | `make GRADE=lp rc-fit` |
+| Margin table of this flow | within the frozen table's margin | 52.4 ps against 40 ps (missed; table 120 and 40 ps, written from lp-1) | `make GRADE=lp margin-table` |
+| RC fit | mean within 5%, 90% of nets within 15% | mean +4.19%, 72.6% of 5,392 nets (spread missed) | `make GRADE=lp rc-fit` |
 | Leakage of the cells, SS and TT | reported | 524.2 and 58.71 uW | `scripts/leakage.tcl` |
 
-The derivative's ECO left 121 router markers on 56 nets (39 shorts, 64 end-of-line rules on M2)
-after its three rounds of routing; sign-off's DRC on its sampled windows and LVS passed (Open,
-below).
+The cells are lp-2's and two hold buffers that the second ECO added.
 
 ## Steppings B0 and B1 (sutton_rlx_b0, sutton_rlx_b1)
 
@@ -251,7 +252,7 @@ runs, not releases.
 |---|---|
 | `make ci` | The test command: the grade's SDC check, the derivative's source check and trace comparison, the steppings' source checks and the register block's unit bench for B0 and B1 with their mutants, `signoff` on the sources (lock, design, bench, mutants, coverage), B1's top-level bench (`make bench-b1`), the flow through placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | Flow stages into `build/flow/` |
-| `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout of release 1.0's design) |
+| `make eco` | Slew, capacitance, setup and hold repair on the routed database, routed again and extracted, final report and GDS in flow variant `eco` (the signed-off layout of release 1.0's design); where that route leaves router markers, `flow/scripts/eco_reroute.tcl` routes every signal net again, keeping placement and the clock tree, and the repair runs once more from the result and must leave none |
 | `make signoff` | The flow to GDS and the ECO, then the whole `signoff` run and the own checks |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners (each in a session of its own), netlist, SPEF, SDC of each mode, the scan chains, the port figures and the port slack with and without the derates into `build/views/`, with the technology set-up, the RC table and its correlation on the layout, and the margin table and its check in `build/views/setup/` (doc/integration.rst) |
 | `make rc-fit`, `make rc-table` | The RC fit of `flow/layer_rc.tcl` on the final layout with a refit beside it; `rc-table` writes the refit over `flow/layer_rc.tcl`, after which every stage runs again |
@@ -299,16 +300,16 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
 - B0's ECO no longer keeps release 1.0's signal routing: on route-4 the patch's nets, routed
   around the old wires, left 93 to 109 router markers, so b0-2 routes every signal net again and
   keeps only the placement and the clock tree.
-- The margin tables of release 1.0 and of the derivative are missed by the first runs checked
-  against them after they were frozen: route-4 reaches 81.1 ps against 35 ps after the tree, and
-  lp-2 49.7 ps against 40 ps. The grade's table holds for route-1100-2 by 0.1 ps, and its earlier
-  run route-1100 missed the 35 ps that it was built with (73.4 ps). B0 and B1 have no post-CTS
+- The frozen margin tables are missed by the runs checked against them after they were frozen:
+  route-4 reaches 81.1 ps against 35 ps after the tree, lp-3 52.4 ps against 40 ps, and
+  route-1100-3 79.0 ps against 75 ps (route-1100-2 met it at 74.9 ps; the grade's earlier run
+  route-1100 missed the 35 ps that it was built with, at 73.4 ps). B0 and B1 have no post-CTS
   database of their own, so their check is missed.
-- The timing ECO of the grade and of the derivative ended its detailed route with router markers
-  that two more rounds did not remove (20 markers on route-1100-2, 19 of them shorts; 121 on lp-2,
-  39 shorts and 64 end-of-line rules on M2), and went on, as the stage is written to. Sign-off's
-  DRC on its sampled windows and LVS passed on both; the markers were not compared with the drawn
-  layout beyond that. Release 1.0's ECO routed clean.
+- The grade's and the derivative's timing ECO left router markers (20 on route-1100-2, 121 on
+  lp-2) that its rounds of routing did not remove. route-1100-3 and lp-3 route the block again
+  whole and run the ECO again, and have none; the markers of route-1100-2 and lp-2 were not
+  compared with their drawn layout. On lp-3 the clock check reads 11.8 ps more insertion delay
+  than on lp-2, with the tree's wires kept, and the cause was not traced.
 - The RC fit (`make rc-fit`) misses its spread target at every level: on route-4 the fitted
   per-layer table estimates the 5,434 nets over 20 um with a mean capacitance error of +2.76%,
   within 5%, but only 73.1% of them within 15%, against 90%. Coupling makes up 37% to 67% of a
@@ -358,7 +359,7 @@ Every miss stands in `signoff/pending` with its figure. The open items are these
   tapped early, a change to the merge, bank and bitmap RTL, and a new flow run.
 - The sign-off's power leaves the SRAM's 0.013 pJ tables on its address, data, mask and read
   data pins uncharged. At release 1.0's toggle rates they would add about 3.5 mW to either
-  design's figure (runs/lp-measure.rst). The derivative's 76.71 mW would stay under 85 mW.
+  design's figure (runs/lp-measure.rst). The derivative's 76.70 mW would stay under 85 mW.
 - The trace comparison runs in Verilator, which has two states. Unknowns are found by building
   each design with the SRAM model's undefined data as 0 and as 1, so an unknown from a register
   without reset is not seen. The SRAM model reads `wclk` at the read edge to find a collision,
