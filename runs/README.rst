@@ -329,7 +329,7 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 8,691
      - reset-mends.rst
    * - route-1100-3 (route-1100-2's ECO routed again whole, and the ECO again)
-     - COMMIT_RR
+     - c947815
      - GDS, signed off
      - +2.8 (sign-off +2.8)
      - 0
@@ -339,7 +339,7 @@ uncertainty, hold at FF. A record of each run stands beside this table.
      - 8,661
      - reset-mends.rst
    * - lp-3 (lp-2's ECO routed again whole, and the ECO again)
-     - COMMIT_RR
+     - c947815
      - GDS, signed off
      - +12.0 (sign-off +12.0)
      - 0

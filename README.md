@@ -16,7 +16,7 @@ first three levels, and B0's and B1's missed margin check (`signoff/pending`).**
 below come from layouts built from the RTL, constraints and flow of commit 481c45d, which later
 commits leave unchanged for release 1.0's design, and from each level's whole sign-off run with
 `--record` and the configurations of commit 71a5d9e; the grade's and the derivative's from
-their ECO with the whole-block route of commit COMMIT_RR; B0's from its ECO stage of commit
+their ECO with the whole-block route of commit c947815; B0's from its ECO stage of commit
 bbdc214 on route-4, and B1's from its patch, stage and sign-off configuration of commit 92f3f56
 on B0's layout (runs/reset-mends.rst).
 
