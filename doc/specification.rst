@@ -364,8 +364,9 @@ each margin as follows.
 - Hold has no margin table: the tree step repairs hold with the flow's hold margin, and the
   routed ECO repairs what extraction shows.
 - The table holds only for the flow and the RC table that built the layout it was derived
-  from. It is derived again (``scripts/margin_table --write``) from each signed-off layout,
-  and ``make margin-table`` checks the post-tree slack of the signed-off layout against it.
+  from. It is written once from that layout (``scripts/margin_table --write``, which refuses a
+  table that exists) and then frozen, and ``make margin-table`` checks the post-tree slack of
+  each later signed-off layout against it.
 
 Speed grade of 1.1 GHz
 ----------------------
