@@ -396,8 +396,10 @@ the layout pictures ``route-1100-2.png`` and ``lp-2.png`` show these layouts too
 
 XCHECK (RTL and netlist), the cell report and the scan shift passed on both. The derivative's
 clock check reads 11.8 ps more insertion delay at SS than on lp-2 although the clock tree's
-wires were kept; the cause was not traced. The SRAM clock pins' power (``make GRADE=lp
-tree-power``) and the trace comparison, which runs on the RTL, were not run again. The grade's
+wires were kept; the cause was not traced (no net that drives a clock pin lost its clock type).
+``make GRADE=lp tree-power`` on lp-3's final database and SPEF gave the same SRAM clock pins'
+power as on lp-2 (``TREE_POWER 76.632 mW ... rclk 11.555, wclk 2.411``). The trace comparison
+runs on the RTL and was not run again. The grade's
 frozen margin table, which route-1100-2 met by 0.1 ps, is missed by route-1100-3: its post-CTS
 database is the same, and its signed-off setup slack 4.4 ps lower.
 
